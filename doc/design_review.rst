@@ -1,0 +1,172 @@
+=========================
+Screech-SWC design review
+=========================
+
+The plan was reviewed against the requirements alone by working concrete cases
+through it. Findings R1 to R10 came from the first plan and R11 to R14 from the
+review of its fixes. S1 and S2 came from a second reading of the fixed plan.
+The fixes are part of the specification. Testbench runs are named by their
+``+test`` argument, and coverage marked planned has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A column staged in one single-port macro could drain only after its last
+       beat. The last row of a slot reached the slices about 515 cycles after
+       its first beat, each macroblock began with about 30 cycles in which two
+       slots were unreadable, and a read of the new slot held all later
+       responses.
+     - high
+     - Staging by beat parity in two macros. The drain follows the fill and a
+       column is written about 256 cycles after its first beat.
+     - ``+test=workload``, each column started at a macroblock start, the new
+       slot read from the next macroblock with no held read, refill-to-valid
+       limit checked (planned)
+   * - R2
+     - With independent slices, a request at ``y = 126`` on a slot still
+       draining held slices 2 and 3 while slices 0 and 1 answered four requests
+       into two-entry join FIFOs. The response has no ready, so results were
+       lost or rows of different requests were joined.
+     - high
+     - Slices in lockstep with no join FIFO. A read of an invalid word carries
+       a cleared flag, and the top drops it with all younger results and
+       reissues them from an 8-entry replay buffer.
+     - murphi message model, murphi slice pipeline model, ``+test=hold`` with
+       only some slices holding (planned)
+   * - R3
+     - Forced writes stalled each slice at its own time, and four request
+       credits against a four-cycle credit loop let the stalls add up. A
+       constant row gave 421 response cycles per macroblock, and 388 with the
+       credit taken one cycle later.
+     - high
+     - Write slots granted by the top to all slices at once, in a cycle with no
+       read issued. No request credits.
+     - ``+test=workload`` with a constant and a sweeping row, each at least
+       448, murphi message model for each slot request granted (planned)
+   * - R4
+     - Nine registers lay between the accepting edge and the pins, and the
+       requester sampled the response at the ninth edge against a limit of 8.
+     - medium
+     - Latency counted to the requester's sampling edge. The rotator feeds the
+       response register, loaded at E7 and sampled at edge 8.
+     - ``+test=latency`` (planned)
+   * - R5
+     - The slice's reset pipeline register was scanned with its bypass upstream
+       in the top. The first 0 shifted into it reset the slice, and the chains
+       unloaded zeros.
+     - high
+     - ``test_mode`` bypasses each reset synchronizer and reset pipeline
+       register at its output, in the top and in each slice.
+     - scan shift simulation through all chains of both levels, sign-off
+       crossings in the ``shift`` mode (planned)
+   * - R6
+     - With ``hrst_n`` through a two-stage synchronizer, a write in the first
+       cycle after release ended with OKAY while the registers were still in
+       reset, and was lost.
+     - medium
+     - ``hrst_n`` is released synchronously by the fabric and used directly,
+       with recovery and removal timed.
+     - ``+test=resets``, a write and a read back in the first cycle after
+       ``hrst_n`` rises (planned)
+   * - R7
+     - A flush with 56 beats still staged let them set valid bits after the
+       clear. Restarting the beat count at 0 while the DMA was at beat 100
+       shifted all later columns by 100 beats.
+     - medium
+     - A flush takes effect between columns with the staging and write buffers
+       empty. The DMA restarts at beat 0 after a flush or a ``vclk`` reset.
+     - ``+test=flush`` with a column in flight, ``+test=resets`` with a
+       ``vrst_n`` pulse in mid-column, each followed by reads of the slot
+       (planned)
+   * - R8
+     - With one row parity per logic band, each parity select joined macros 685
+       um apart, and about 278 wires had to pass two macros in an 80 um channel
+       of about 230 usable tracks.
+     - medium
+     - One bank per band, with each parity select beside its two macros. About
+       150 wires cross.
+     - slice global route with no overflow, congestion map in the run record
+       (planned)
+   * - R9
+     - Choosing ``WB_ENTRIES`` for cell count alone could take it to 4, below
+       the value at which the throughput is stated.
+     - medium
+     - The range 4 to 12 stays a sizing choice, and the throughput is measured
+       at the released value and at 8.
+     - ``+test=workload`` at the released ``WB_ENTRIES`` and at 8 (planned)
+   * - R10
+     - The rotator's longest path spans five lane pitches, about 4.5 mm, not
+       2.7 mm.
+     - low
+     - Budget corrected. About 4.6 ns derated still fits one cycle.
+     - top placement and top route, slow-corner timing of the join to response
+       paths (planned)
+   * - R11
+     - With slots asked for only at the threshold, a constant row at ``y =
+       124`` left the pair for rows 124 to 127 below it until the next column
+       arrived, about 26 cycles into the next macroblock, which gave 443
+       response cycles. A flush or a DMA pause with such entries waiting never
+       completed.
+     - high
+     - A slice also asks for a slot when an entry has waited ``WB_AGE_LIMIT``
+       cycles.
+     - ``+test=row124``, ``+test=flush`` with a DMA pause and entries waiting,
+       murphi message model for each entry written (planned)
+   * - R12
+     - A held read whose word sat in a write buffer was replayed with its
+       younger reads on the same macros in each cycle, and slots came only
+       ahead of new requests. The word was never written, and requests and
+       refill stopped together.
+     - high
+     - A held read on a buffered word raises a slot request, and slots go ahead
+       of replays.
+     - murphi message model for deadlock, ``+test=hold`` with a buffered word
+       under a constant row (planned)
+   * - R13
+     - A replay issued in the cycle after an unaligned request met that
+       request's second access on the same bank, and returned the wrong word
+       with its flag set.
+     - high
+     - The spacing rule holds for new and replayed issues alike.
+     - ``+test=unaligned``, murphi slice pipeline model for one operation per
+       macro per cycle (planned)
+   * - R14
+     - The plan said that only a held read costs latency, but each younger read
+       in flight is dropped and replayed with it, by a whole round each time.
+     - medium
+     - The specification states which reads a hold delays and by how much.
+     - ``+test=hold`` checks the delay of each younger read (planned)
+   * - S1
+     - A flush waits for a column boundary and does not complete when the DMA
+       stops in mid-column.
+     - medium
+     - With ``ENABLE`` = 0 a flush does not wait for the boundary and discards
+       the partial column. Clearing ``ENABLE`` also releases a flush that is
+       already waiting.
+     - ``+test=flush`` with the DMA stopped in mid-column (planned)
+   * - S2
+     - If ``FLUSH_BUSY`` came back from ``vclk`` through the synchronizers, a
+       ``STATUS`` read right after the ``CTRL.FLUSH`` write could read 0, and
+       software would take the flush as done before it had started.
+     - medium
+     - ``FLUSH_BUSY`` is set in ``hclk`` by the write and cleared only by the
+       acknowledgement.
+     - ``+test=registers``, a ``STATUS`` read in the transfer after the write
+       (planned)
+
+The review found sound the address mapping and its wrap cases, one operation
+per macro and cycle, the die and keep-out arithmetic, the pin counts and
+pitches, the north-band tracks against the rotator's wires, the port budgets,
+the SRAM read budget, SRAM input hold at the fast corner, the clock trunk
+through the gap above the keep-out, the fanout limit and the split of the
+static drop. In the fixes it found sound the replay depth of 8, the 8-edge
+latency count, the slices falling into step at a threshold of two pairs, the
+two-column staging, the reset bypass at each output and the direct use of
+``hrst_n``.

@@ -1,0 +1,582 @@
+================================
+Screech-SWC ports and registers
+================================
+
+``swc_top`` has three interfaces. The motion search sends requests and receives
+fixed-latency 512-bit responses on ``vclk``. The reference DMA sends refill
+beats on ``vclk``. Software reaches the registers through an AHB-Lite slave on
+``hclk``. The two clocks are asynchronous. This document gives what you can
+observe at these ports and registers, and the outcome wherever two requests can
+meet on one word or resource. The behavior behind them is described in the
+specification (Screech-SWC specification).
+
+
+Ports of swc_top
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``vclk``
+     - 1
+     - in
+     -
+     - video clock, 118.8 MHz
+   * - ``vrst_n``
+     - 1
+     - in
+     - async
+     - ``vclk`` domain reset, active low
+   * - ``hclk``
+     - 1
+     - in
+     -
+     - fabric clock, 100 MHz
+   * - ``hrst_n``
+     - 1
+     - in
+     - ``hclk`` release
+     - AHB reset, active low, asserted asynchronously and released
+       synchronously by the fabric
+   * - ``ms_req_valid``
+     - 1
+     - in
+     - ``vclk``
+     - request valid
+   * - ``ms_req_ready``
+     - 1
+     - out
+     - ``vclk``
+     - request can be taken, register output
+   * - ``ms_req_y``
+     - 7
+     - in
+     - ``vclk``
+     - first row, ring coordinates
+   * - ``ms_req_x``
+     - 8
+     - in
+     - ``vclk``
+     - first pixel column, ring coordinates
+   * - ``ms_rsp_valid``
+     - 1
+     - out
+     - ``vclk``
+     - response valid, register output
+   * - ``ms_rsp_data``
+     - 512
+     - out
+     - ``vclk``
+     - lane ``k`` at ``[128k +: 128]`` is row ``y+k``, and its pixel ``p`` is
+       at ``[128k+8p +: 8]``
+   * - ``rf_valid``
+     - 1
+     - in
+     - ``vclk``
+     - refill beat valid
+   * - ``rf_ready``
+     - 1
+     - out
+     - ``vclk``
+     - beat can be taken, register output
+   * - ``rf_data``
+     - 64
+     - in
+     - ``vclk``
+     - 8 pixels, pixel ``p`` at ``[8p +: 8]``
+   * - ``ahb_hsel``
+     - 1
+     - in
+     - ``hclk``
+     - slave select
+   * - ``ahb_haddr``
+     - 12
+     - in
+     - ``hclk``
+     - byte address
+   * - ``ahb_htrans``
+     - 2
+     - in
+     - ``hclk``
+     - NONSEQ or SEQ starts a transfer
+   * - ``ahb_hwrite``
+     - 1
+     - in
+     - ``hclk``
+     - write transfer
+   * - ``ahb_hsize``
+     - 3
+     - in
+     - ``hclk``
+     - only word writes (``3'b010``) take effect
+   * - ``ahb_hwdata``
+     - 32
+     - in
+     - ``hclk``
+     - write data
+   * - ``ahb_hready``
+     - 1
+     - in
+     - ``hclk``
+     - bus ready
+   * - ``ahb_hreadyout``
+     - 1
+     - out
+     - ``hclk``
+     - always 1 (zero wait states), also while ``hrst_n`` is low
+   * - ``ahb_hresp``
+     - 1
+     - out
+     - ``hclk``
+     - always 0 (OKAY)
+   * - ``ahb_hrdata``
+     - 32
+     - out
+     - ``hclk``
+     - read data
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     - scan shift enable
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - bypasses the reset synchronizers and reset pipeline registers at
+       their outputs
+   * - ``scan_in``
+     - 10
+     - in
+     - shift
+     - chains 0 and 1 in the top, ``2+2s`` and ``3+2s`` in slice ``s``
+   * - ``scan_out``
+     - 10
+     - out
+     - shift
+     - same numbering, tied low in the RTL and stitched in the layout
+
+Motion search
+-------------
+
+A request is taken at a ``vclk`` edge at which ``ms_req_valid`` and
+``ms_req_ready`` are both high. That edge is the accepting edge, edge 0.
+``ms_req_ready`` is a register output and does not depend on ``ms_req_valid``
+in the same cycle. A request that was not taken leaves no state behind, and you
+may change or withdraw it.
+
+Each accepted request gets exactly one response, in request order. For a read
+that is not held, ``ms_rsp_valid`` and ``ms_rsp_data`` are driven from edge 7
+and you sample them at edge 8. The read latency is therefore 8 cycles. A held
+read and the younger reads in flight are delayed as the specification states in
+section Held reads and replay. The response has no ready, and you must take it
+in the cycle in which ``ms_rsp_valid`` is high. ``ms_rsp_data`` has no meaning
+while ``ms_rsp_valid`` is 0.
+
+Refill
+------
+
+A beat is taken at a ``vclk`` edge at which ``rf_valid`` and ``rf_ready`` are
+both high. ``rf_ready`` is a register output. A column is 256 beats in
+row-major order, the left 8-pixel group of each row first. Beat ``i`` is row
+``i >> 1``, pixels ``8 i[0]`` to ``8 i[0] + 7`` of the slot. You may pause at
+any beat by holding ``rf_valid`` low.
+
+AHB-Lite
+--------
+
+A transfer starts in an address phase in which ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are 1. Each transfer completes in one data phase with OKAY. A
+write takes effect at the edge that ends its data phase, and a read in the next
+transfer returns the new value. Only word writes take effect, and reads return
+the whole register whatever ``ahb_hsize`` is. ``ahb_haddr[1:0]`` is ignored. An
+address with ``ahb_haddr[11:5]`` not 0, or an offset without a register, reads
+0 and ignores writes.
+
+
+Ports of swc_slice
+==================
+
+Each input of a slice is driven by a register in the top and each output by a
+register in the slice. The slice loads its inputs at E1 and drives ``rsp_data``
+and ``rsp_ok`` 4 edges later, at E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``vclk``
+     - 1
+     - in
+     -
+     - video clock
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - the top's synchronized ``vclk`` reset, registered again in the slice
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - reset bypass
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     - scan shift enable, also holds the SRAMs disabled
+   * - ``scan_in``
+     - 2
+     - in
+     - shift
+     - the slice's two chains
+   * - ``scan_out``
+     - 2
+     - out
+     - shift
+     - tied low in the RTL
+   * - ``req_valid``
+     - 1
+     - in
+     - ``vclk``
+     - a read is issued in this cycle
+   * - ``req_slot``
+     - 1
+     - in
+     - ``vclk``
+     - a write slot in this cycle, never with ``req_valid``
+   * - ``req_row``
+     - 5
+     - in
+     - ``vclk``
+     - local row of this slice's row of the request
+   * - ``req_x``
+     - 8
+     - in
+     - ``vclk``
+     - pixel column ``x``
+   * - ``inv_valid``
+     - 1
+     - in
+     - ``vclk``
+     - invalidate slot ``inv_slot``, groups ``2c`` and ``2c+1`` of all 32
+       local rows
+   * - ``inv_slot``
+     - 4
+     - in
+     - ``vclk``
+     - slot to invalidate
+   * - ``flush_clear``
+     - 1
+     - in
+     - ``vclk``
+     - clear all valid bits
+   * - ``wr_valid``
+     - 1
+     - in
+     - ``vclk``
+     - a refill entry for this slice
+   * - ``wr_row``
+     - 5
+     - in
+     - ``vclk``
+     - local row of the entry
+   * - ``wr_group``
+     - 5
+     - in
+     - ``vclk``
+     - column group of the entry
+   * - ``wr_data``
+     - 64
+     - in
+     - ``vclk``
+     - 8 pixels of the entry
+   * - ``rsp_data``
+     - 128
+     - out
+     - ``vclk``
+     - 16 pixels of the slice's row, pixel ``p`` at ``[8p +: 8]``
+   * - ``rsp_ok``
+     - 1
+     - out
+     - ``vclk``
+     - result flag, all words of the read were valid
+   * - ``slot_req``
+     - 1
+     - out
+     - ``vclk``
+     - level, the slice wants a write slot
+   * - ``wb_free``
+     - 3
+     - out
+     - ``vclk``
+     - entries written into the macros in the previous cycle (0 to 4), which
+       the top returns as credits
+   * - ``wb_empty``
+     - 1
+     - out
+     - ``vclk``
+     - write buffer empty
+
+A new ``wr_valid`` is an entry from the next edge. The top sends an entry only
+when it holds a credit for that slice, which keeps the buffer of ``WB_ENTRIES``
+entries from overflowing.
+
+
+Registers
+=========
+
+The registers are 32 bits wide at word offsets from the slave's base. Bits that
+the table does not list read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 9 14 9 13 30
+
+   * - Offset
+     - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - 31:0
+     - ID
+     - RO
+     - 0x5357_4301
+     - identifies the block
+   * - 0x04
+     - ``CTRL``
+     - 0
+     - ENABLE
+     - RW
+     - 1
+     - accept requests and refill beats
+   * - 0x04
+     - ``CTRL``
+     - 1
+     - FLUSH
+     - W1, reads 0
+     - 0
+     - writing 1 requests a flush
+   * - 0x08
+     - ``RF_SLOT``
+     - 3:0
+     - RF_SLOT
+     - RW
+     - 0
+     - first refill slot after a ``vclk`` reset or a flush
+   * - 0x0C
+     - ``STATUS``
+     - 0
+     - VRESET
+     - RO
+     - 0
+     - the ``vclk`` side is in reset
+   * - 0x0C
+     - ``STATUS``
+     - 1
+     - FLUSH_BUSY
+     - RO
+     - 0
+     - a flush is requested and not yet done
+   * - 0x0C
+     - ``STATUS``
+     - 7:4
+     - SLOT
+     - RO
+     - 0
+     - current refill slot
+   * - 0x0C
+     - ``STATUS``
+     - 17:8
+     - STAGED
+     - RO
+     - 0
+     - beats in the staging, 0 to 512
+   * - 0x10
+     - ``REPLAY_COUNT``
+     - 31:0
+     - count
+     - RO
+     - 0
+     - reads issued again, wraps
+   * - 0x14
+     - ``SLOT_COUNT``
+     - 31:0
+     - count
+     - RO
+     - 0
+     - write slots granted, wraps
+
+``CTRL``, ``RF_SLOT`` and ``FLUSH_BUSY`` are ``hclk`` registers. The reset
+values in the table are those after ``hrst_n``. The counters are cleared by
+``vrst_n``. After ``hrst_n`` the counters and the ``STATUS`` fields SLOT and
+STAGED read 0 until the next snapshot from ``vclk`` arrives, and VRESET follows
+the ``vclk`` reset state within three ``hclk`` cycles.
+
+``RF_SLOT`` must be changed only while ``CTRL.ENABLE`` is 0, and at least five
+``hclk`` cycles before the ``CTRL`` write that requests the next flush or
+before ``vrst_n`` rises. Otherwise the slot that the flush or the reset sets is
+undefined.
+
+Crossings between the clocks
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Value
+     - Crossing
+     - What you see
+   * - ``CTRL.ENABLE`` to ``vclk``
+     - two-stage synchronizer
+     - ``ms_req_ready`` and ``rf_ready`` low within 4 ``vclk`` cycles after the
+       synchronized value falls
+   * - ``RF_SLOT`` to ``vclk``
+     - two-stage synchronizer per bit, static
+     - used at the next flush or ``vclk`` reset
+   * - ``CTRL.FLUSH``
+     - four-phase handshake
+     - ``FLUSH_BUSY`` from the write until the acknowledgement returns
+   * - ``STATUS`` SLOT and STAGED, counters
+     - four-phase snapshot from ``vclk``
+     - a value at most 32 ``vclk`` cycles old. The fields of one read come
+       from one snapshot.
+   * - ``STATUS.VRESET``
+     - two-stage synchronizer
+     - follows the ``vclk`` reset within three ``hclk`` cycles
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - A read and the refill write of the same word
+     - A slice never reads and writes one macro in the same cycle, and a
+       word's valid bit is set at the edge at which its data is written. A
+       read whose lookup finds the bit clear is held and replayed until it
+       finds the bit set, and then returns the refilled data. A read does
+       not return a word whose bit it found clear.
+   * - A read and the slot invalidation
+     - With the column's first beat taken at edge ``a``, a request accepted
+       at edge ``a+4`` or later (``INV_DELAY`` = 4) waits for the new data.
+       One accepted earlier may return the old data or wait for the new, and
+       that order is free.
+   * - A read and a flush
+     - The clear reaches the four slices at one edge. A read that looked up
+       its words before it returns the old data, and one that looks up after it
+       waits until its words are refilled. For reads in flight when
+       ``CTRL.FLUSH`` is written the order is free. A read accepted after
+       ``FLUSH_BUSY`` reads 0 waits for new data.
+   * - A read and ``vrst_n``
+     - Reads in flight are lost and get no response. You discard the
+       responses that you still expect.
+   * - Refill and a flush, ``ENABLE`` = 1
+     - The column in flight is completed and written before the clear, and
+       the clear removes it too. ``rf_ready`` is low from the next column
+       boundary until the flush is done. The next column goes into slot
+       ``RF_SLOT``.
+   * - Refill and a flush, ``ENABLE`` = 0
+     - Beats already taken are written and then cleared with the rest. The
+       partial column is discarded and the beat counter set to 0.
+   * - Refill and ``vrst_n``
+     - Beats taken before the reset are lost. A beat offered in the cycle in
+       which ``vrst_n`` falls may or may not be taken and is lost either way.
+       The DMA restarts at beat 0 of the column for slot ``RF_SLOT``.
+   * - Refill and ``ENABLE`` falling
+     - ``rf_ready`` is low within 4 ``vclk`` cycles and the beats already
+       taken are written. Without a flush the column goes on at the next beat
+       when ``ENABLE`` is set again.
+   * - An AHB access and ``hrst_n``
+     - A transfer whose address or data phase sees ``hrst_n`` low has no
+       effect and its read data are not valid. A transfer in the first cycle
+       after ``hrst_n`` rises is served. A flush that the ``vclk`` side had
+       already seen is completed, others are dropped, and ``FLUSH_BUSY`` reads
+       0 after the reset in both cases.
+   * - An AHB access and ``vrst_n``
+     - All registers stay accessible, and writes to ``CTRL`` and
+       ``RF_SLOT`` take effect and reach ``vclk`` after the reset. While
+       VRESET reads 1, the other ``STATUS`` fields and the counters hold their
+       last copy and have no meaning. A flush requested while ``vrst_n`` is
+       low, or running when it falls, is carried out on the empty window after
+       ``vrst_n`` rises, and ``FLUSH_BUSY`` stays 1 until then.
+   * - A write slot and a replay
+     - A pending slot takes the E0 load before the next reissue and adds one
+       cycle to each read still to be reissued. The spacing gap after an
+       unaligned read comes before both.
+   * - A write slot and a new request
+     - The slot takes the E0 load and ``ms_req_ready`` is low in the cycle
+       before, which makes the request wait. An accepted request is not
+       delayed by a slot.
+   * - Two requests for one word
+     - Each returns the word as its own lookup finds it. The order is free.
+   * - A ``STATUS`` read right after ``CTRL.FLUSH``
+     - ``FLUSH_BUSY`` is set in ``hclk`` by the write itself, and a
+       ``STATUS`` read in the next transfer reads 1. It reads 0 only after the
+       flush has been done in ``vclk`` and acknowledged.
+   * - ``CTRL.FLUSH`` written while ``FLUSH_BUSY`` is 1
+     - No further effect. The pending flush covers it.
+   * - ``ENABLE`` = 0 and FLUSH = 1 in one write
+     - Both take effect. Whichever reaches ``vclk`` first, the flush follows
+       the ``ENABLE`` = 0 rule once the cleared ``ENABLE`` arrives.
+   * - A flush clear or slot invalidation and a write of the same word
+     - They cannot meet. A flush waits for empty write buffers, and an
+       invalidation reaches the valid array before the first beat of its
+       column is written.
+
+
+DMA rules
+=========
+
+* After a ``vclk`` reset and after a flush, you start at beat 0 of a column.
+  That column is stored in slot ``RF_SLOT`` and each following column in the
+  next slot, modulo 16.
+* You deliver each column whole, 256 beats in the order given above. You may
+  pause at any beat. The entries left in the slices are then written by the
+  age rule, soon after they have waited ``WB_AGE_LIMIT`` (32) cycles.
+* A flush with ``ENABLE`` = 1 completes only when the column in flight is
+  complete. If you must stop in mid-column, software abandons the column as
+  below, and you restart at beat 0.
+
+
+Software sequences
+==================
+
+To flush between columns while video runs, write ``CTRL`` = 0x3 and read
+``STATUS`` until ``FLUSH_BUSY`` is 0. The DMA completes its column and then
+starts at beat 0 of the column for slot ``RF_SLOT``.
+
+To abandon a column:
+
+1. Write ``CTRL`` = 0x0 to clear ``ENABLE``.
+2. Stop the DMA and drop the rest of the column.
+3. If you want a new start slot, write ``RF_SLOT``.
+4. At least five ``hclk`` cycles later, write ``CTRL`` = 0x2 to request the
+   flush with ``ENABLE`` still 0.
+5. Read ``STATUS`` until ``FLUSH_BUSY`` is 0.
+6. Write ``CTRL`` = 0x1 to set ``ENABLE``.
+7. Restart the DMA at beat 0 of the column for slot ``RF_SLOT``.
+
+After an ``hclk`` reset alone, ``CTRL.ENABLE`` is 1 again and ``RF_SLOT`` is
+0. If software had cleared ``ENABLE`` or set another start slot, it writes
+them again.
