@@ -1,0 +1,30 @@
+# Tool set-up for make
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Print the installed versions, one a line
+tool_versions = { $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version; } 2>&1 | grep -v '^$$'
+
+# Synthesize one level: $(call synthesize,TOP,OUT_DIR,SDC,BLACK_BOXES,SOURCES)
+# gatesyn only warns of a constraint that it could not run (SDC-002) and synthesizes without it,
+# so that warning fails the step here.
+define synthesize
+mkdir -p $(2)
+PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) NUM_CORES=$(THREADS) \
+	$(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(foreach module,$(4),-blackbox $(module)) $(5) \
+	> $(2)/synth.log 2>&1 || { tail -n 40 $(2)/synth.log; rm -f $(2)/synth.v; exit 1; }
+if grep 'SDC-002' $(2)/synth.log; then rm -f $(2)/synth.v; exit 1; fi
+endef
+
+# Summarize a synthesis log: its last notes on size and slack
+synthesis_summary = grep -E 'FLOW-040|worst slack|ERROR|OUT-012' $(1)/synth.log
+
+# Run the stock flow on the router, with the netlist from synthesis
+FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# Prove a netlist equal to the RTL: $(call prove_equal,TOP,NETLIST,STAGES,WORK_DIR,CLOCKS,BLACK_BOXES,SOURCES)
+prove_equal = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) NUM_CORES=$(THREADS) \
+	tools/equiv.sh $(1) $(2) $(3) $(4) '$(5)' '$(6)' $(7)
