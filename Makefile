@@ -1,0 +1,175 @@
+# Screech-SWC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+# Every tool runs on this many threads
+THREADS := 4
+
+include tools/tools.mk
+
+BUILD := build
+PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
+PLATFORM_READY := $(PLATFORM_DIR)/.ready
+PLATFORM_STAMP := $(BUILD)/platform/inputs.sha
+PLATFORM_SOURCES := $(shell find $(FLOW_HOME)/platforms/ihp-sg13g2 -type f | sort) \
+	$(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/*/RM_IHPSG13_1P_256x64_c2_bm_bist*))
+
+# The package comes first, so that every module can import it
+RTL_DIR ?= rtl
+RTL_FILES ?= $(RTL_DIR)/swc_pkg.sv $(filter-out $(RTL_DIR)/swc_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+SLICE_SDC := constraints/swc_slice.sdc
+SLICE_SYNTH := $(BUILD)/swc_slice/synth
+SLICE_FLOW := $(BUILD)/swc_slice/flow
+SLICE_CONFIG ?= flow/swc_slice/config.mk
+
+TOP_SDC := constraints/swc_top.sdc
+TOP_SYNTH := $(BUILD)/swc_top/synth
+TOP_FLOW := $(BUILD)/swc_top/flow
+TOP_CONFIG ?= flow/swc_top/config.mk
+
+# Flow scripts of a level: its own folder and those shared by both levels
+flow_files = $(sort $(1) $(shell find flow $(dir $(1)) -type f -not -path 'flow/$(2)/*' -not -name setup_platform.sh))
+
+.PHONY: help setup synth-slice synth-top equiv-slice equiv-top place-slice slice-views place-top versions clean FORCE
+
+help:
+	@echo "make setup        copy the platform to $(PLATFORM_DIR) without the 512x64 macro"
+	@echo "make synth-slice  synthesize swc_slice into $(SLICE_SYNTH)"
+	@echo "make synth-top    synthesize swc_top, with swc_slice as a black box, into $(TOP_SYNTH)"
+	@echo "make equiv-slice  prove the swc_slice netlist equal to the RTL"
+	@echo "make equiv-top    prove the swc_top netlist equal to the RTL, swc_slice as a black box"
+	@echo "make place-slice  floorplan and place swc_slice in $(SLICE_FLOW)"
+	@echo "make place-top    floorplan and place swc_top in $(TOP_FLOW)"
+	@echo "make versions     print the versions of the tools"
+	@echo "make clean        remove what these targets built"
+
+versions:
+	@$(tool_versions)
+
+# Write a checksum stamp of files and words, and touch it only when that content changes.
+# A stage that depends on the stamp is then redone after a change of content, never of dates alone.
+define write_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@echo '$(2)' >> $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Platform
+setup: $(PLATFORM_READY)
+
+$(PLATFORM_STAMP): FORCE
+	$(call write_stamp,flow/setup_platform.sh $(PLATFORM_SOURCES),$(PLATFORM_DIR))
+
+$(PLATFORM_READY): $(PLATFORM_STAMP)
+	flow/setup_platform.sh $(PLATFORM_DIR)
+	touch $@
+
+# Synthesis of the slice
+synth-slice: $(SLICE_SYNTH)/synth.v
+
+$(SLICE_SYNTH)/inputs.sha: $(PLATFORM_STAMP) FORCE
+	$(call write_stamp,$(RTL_FILES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk $(PLATFORM_STAMP),swc_slice $(THREADS) $(shell $(GATESYN) --version))
+
+$(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha $(PLATFORM_READY)
+	@echo "synth-slice: synthesizing swc_slice from $(words $(RTL_FILES)) files"
+	rm -rf $(SLICE_SYNTH)/stages $@
+	$(call synthesize,swc_slice,$(SLICE_SYNTH),$(SLICE_SDC),,$(RTL_FILES))
+	@$(call synthesis_summary,$(SLICE_SYNTH))
+
+# Synthesis of the top, with the slice as a black box
+synth-top: $(TOP_SYNTH)/synth.v
+
+$(TOP_SYNTH)/inputs.sha: $(PLATFORM_STAMP) FORCE
+	$(call write_stamp,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(PLATFORM_STAMP),swc_top swc_slice $(THREADS) $(shell $(GATESYN) --version))
+
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha $(PLATFORM_READY)
+	@echo "synth-top: synthesizing swc_top from $(words $(RTL_FILES)) files"
+	rm -rf $(TOP_SYNTH)/stages $@
+	$(call synthesize,swc_top,$(TOP_SYNTH),$(TOP_SDC),swc_slice,$(RTL_FILES))
+	@$(call synthesis_summary,$(TOP_SYNTH))
+
+# Equivalence of the synthesized netlists
+equiv-slice: $(SLICE_SYNTH)/synth.v
+	$(call prove_equal,swc_slice,$<,$(SLICE_SYNTH)/stages,$(BUILD)/swc_slice/equiv,vclk,,$(RTL_FILES))
+
+equiv-top: $(TOP_SYNTH)/synth.v
+	$(call prove_equal,swc_top,$<,$(TOP_SYNTH)/stages,$(BUILD)/swc_top/equiv,vclk hclk,swc_slice,$(RTL_FILES))
+
+# Stock flow of one level: $(call run_flow,CONFIG,FOLDER,SDC,NETLIST,TARGETS)
+# The netlist and constraints are laid into the results folder, and -o keeps the flow from
+# synthesizing them again.
+flow_command = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(1)) \
+	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
+	WORK_HOME=$(abspath $(2)) \
+	RESULTS_DIR=$(abspath $(2))/results \
+	LOG_DIR=$(abspath $(2))/logs \
+	REPORTS_DIR=$(abspath $(2))/reports \
+	OBJECTS_DIR=$(abspath $(2))/objects \
+	SDC_FILE=$(abspath $(3)) \
+	SWC_SDC_FILE=$(abspath $(3)) \
+	SWC_ROOT=$(CURDIR) \
+	SYNTH_NETLIST_FILES=$(abspath $(4)) \
+	$(FLOW_TOOLS) \
+	-o $(abspath $(2))/results/1_2_yosys.v \
+	-o $(abspath $(2))/results/1_2_yosys.sdc
+
+define run_flow
+@echo "$(2): running the flow for $(5), log in $(2)/flow.log"
+rm -rf $(2)/results $(2)/logs $(2)/reports $(2)/objects
+mkdir -p $(2)/results
+cp $(4) $(2)/results/1_2_yosys.v
+cp $(3) $(2)/results/1_2_yosys.sdc
+$(call flow_command,$(1),$(2),$(3),$(4)) $(5) > $(2)/flow.log 2>&1 || { tail -n 40 $(2)/flow.log; exit 1; }
+endef
+
+# Placement of the slice
+place-slice: $(SLICE_FLOW)/results/3_place.odb
+
+$(SLICE_FLOW)/inputs.sha: $(SLICE_SYNTH)/synth.v FORCE
+	$(call write_stamp,$(SLICE_SYNTH)/synth.v $(SLICE_SDC) $(call flow_files,$(SLICE_CONFIG),swc_top) tools/tools.mk $(PLATFORM_STAMP),$(SLICE_CONFIG) $(THREADS))
+
+$(SLICE_FLOW)/results/3_place.odb: $(SLICE_FLOW)/inputs.sha
+	$(call run_flow,$(SLICE_CONFIG),$(SLICE_FLOW),$(SLICE_SDC),$(SLICE_SYNTH)/synth.v,place)
+
+# Views of the placed slice for the top
+# Each corner's view is written in a session of its own, since a session with several corners
+# gives every view the slow clock-to-output.
+SLICE_VIEWS := $(SLICE_FLOW)/views/swc_slice.lef
+
+slice-views: $(SLICE_VIEWS)
+
+define write_slice_view
+$(call flow_command,$(SLICE_CONFIG),$(SLICE_FLOW),$(SLICE_SDC),$(SLICE_SYNTH)/synth.v) \
+	CORNERS=$(1) ABSTRACT_SOURCE=3_place do-generate_abstract \
+	>> $(SLICE_FLOW)/views.log 2>&1 || { tail -n 40 $(SLICE_FLOW)/views.log; exit 1; }
+endef
+
+$(SLICE_VIEWS): $(SLICE_FLOW)/results/3_place.odb
+	@echo "slice-views: writing the slow, fast and typical abstracts of the placed slice"
+	rm -rf $(SLICE_FLOW)/views $(SLICE_FLOW)/views.log $(SLICE_FLOW)/results/swc_slice*.lib
+	$(call write_slice_view,slow)
+	$(call write_slice_view,fast)
+	$(call write_slice_view,)
+	mkdir -p $(SLICE_FLOW)/views
+	cp $(SLICE_FLOW)/results/swc_slice.lef $(SLICE_FLOW)/results/swc_slice_slow.lib \
+		$(SLICE_FLOW)/results/swc_slice_fast.lib $(SLICE_FLOW)/results/swc_slice_typ.lib $(SLICE_FLOW)/views/
+
+# Placement of the top, with the slice as a placed macro
+place-top: $(TOP_FLOW)/results/3_place.odb
+
+$(TOP_FLOW)/inputs.sha: $(TOP_SYNTH)/synth.v $(SLICE_VIEWS) FORCE
+	$(call write_stamp,$(TOP_SYNTH)/synth.v $(TOP_SDC) $(SLICE_FLOW)/views/* $(call flow_files,$(TOP_CONFIG),swc_slice) tools/tools.mk $(PLATFORM_STAMP),$(TOP_CONFIG) $(THREADS))
+
+$(TOP_FLOW)/results/3_place.odb: $(TOP_FLOW)/inputs.sha
+	$(call run_flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SDC),$(TOP_SYNTH)/synth.v,SWC_SLICE_VIEWS=$(abspath $(SLICE_FLOW))/views place)
+
+clean:
+	rm -rf $(BUILD)/platform $(SLICE_SYNTH) $(SLICE_FLOW) $(TOP_SYNTH) $(TOP_FLOW) $(BUILD)/swc_slice/equiv $(BUILD)/swc_top/equiv
+
+# Targets of the testbench, the protocol models, sign-off and CI come from fragments in their own folders
+-include $(wildcard tb/*.mk model/*.mk signoff/*.mk scripts/*.mk tools/*/*.mk .ci/*.mk)
