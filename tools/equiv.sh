@@ -3,7 +3,17 @@
 
 set -euo pipefail
 
-usage="tools/equiv.sh TOP NETLIST STAGES WORK_DIR 'CLOCKS' 'BLACK_BOXES' SOURCES..."
+usage="tools/equiv.sh [--remove-port PORT]... [--hold PORT=VALUE]... TOP NETLIST STAGES WORK_DIR 'CLOCKS' 'BLACK_BOXES' SOURCES..."
+remove_ports=()
+holds=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --remove-port) [ $# -ge 2 ] || { echo "usage: $usage" >&2; exit 2; }; remove_ports+=("$2"); shift 2 ;;
+    --hold) [[ ${2:-} == *=[01] ]] || { echo "usage: $usage" >&2; exit 2; }; holds+=("$2"); shift 2 ;;
+    --*) echo "usage: $usage" >&2; exit 2 ;;
+    *) break ;;
+  esac
+done
 [ $# -ge 7 ] || { echo "usage: $usage" >&2; exit 2; }
 top=$1
 netlist=$2
@@ -37,7 +47,11 @@ lib_options=()
 for lib in "${libs[@]}"; do
   lib_options+=(--lib "$lib")
 done
-gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" --threads "${NUM_CORES:-4}" \
+port_options=()
+for port in "${remove_ports[@]}"; do
+  port_options+=(--remove-port "$port")
+done
+gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" "${port_options[@]}" --threads "${NUM_CORES:-4}" \
   -o "$work/ref/ref.v" --findings "$work/ref/findings.txt" "$@" > "$work/ref/ref.log" 2>&1 \
   || { tail -n 20 "$work/ref/ref.log"; exit 1; }
 
@@ -70,6 +84,15 @@ budget_wall_s: 1800
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
+
+# Hold the inputs that select test behaviour, such as scan shift
+if [ ${#holds[@]} -gt 0 ]; then
+  pairs=()
+  for hold in "${holds[@]}"; do
+    pairs+=("'${hold%=*}': ${hold#*=}")
+  done
+  (IFS=,; echo "constants: {${pairs[*]}}") >> "$work/job.yaml"
+fi
 
 # Prove
 echo "equiv: proving $netlist against the RTL of $top"
