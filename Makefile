@@ -143,21 +143,15 @@ SLICE_VIEWS := $(SLICE_FLOW)/views/swc_slice.lef
 
 slice-views: $(SLICE_VIEWS)
 
-define write_slice_view
-$(call flow_command,$(SLICE_CONFIG),$(SLICE_FLOW),$(SLICE_SDC),$(SLICE_SYNTH)/synth.v) \
-	CORNERS=$(1) ABSTRACT_SOURCE=3_place do-generate_abstract \
-	>> $(SLICE_FLOW)/views.log 2>&1 || { tail -n 40 $(SLICE_FLOW)/views.log; exit 1; }
-endef
-
-$(SLICE_VIEWS): $(SLICE_FLOW)/results/3_place.odb
-	@echo "slice-views: writing the slow, fast and typical abstracts of the placed slice"
-	rm -rf $(SLICE_FLOW)/views $(SLICE_FLOW)/views.log $(SLICE_FLOW)/results/swc_slice*.lib
-	$(call write_slice_view,slow)
-	$(call write_slice_view,fast)
-	$(call write_slice_view,)
-	mkdir -p $(SLICE_FLOW)/views
-	cp $(SLICE_FLOW)/results/swc_slice.lef $(SLICE_FLOW)/results/swc_slice_slow.lib \
-		$(SLICE_FLOW)/results/swc_slice_fast.lib $(SLICE_FLOW)/results/swc_slice_typ.lib $(SLICE_FLOW)/views/
+$(SLICE_VIEWS): $(SLICE_FLOW)/results/3_place.odb flow/swc_slice/views.tcl
+	@echo "slice-views: writing the abstract and one timing view a corner from the placed slice"
+	rm -rf $(SLICE_FLOW)/views
+	for corner in slow typ fast; do \
+		$(call flow_command,$(SLICE_CONFIG),$(SLICE_FLOW),$(SLICE_SDC),$(SLICE_SYNTH)/synth.v) \
+			CORNERS=$$corner RUN_SCRIPT=$(abspath flow/swc_slice/views.tcl) VIEWS_SOURCE=3_place \
+			VIEWS_DIR=$(abspath $(SLICE_FLOW))/views RUN_LOG_NAME_STEM=views_$$corner run \
+			> $(SLICE_FLOW)/views_$$corner.log 2>&1 || { tail -n 40 $(SLICE_FLOW)/views_$$corner.log; exit 1; }; \
+	done
 
 # Placement of the top, with the slice as a placed macro
 place-top: $(TOP_FLOW)/results/3_place.odb

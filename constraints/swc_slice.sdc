@@ -37,6 +37,11 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode keeps the reset synchronizers in the reset path.
   set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "flow"} {
+  # The flow closes the functional periods, and test_mode is static in every mode, so hold it at 0.
+  # Left free it reaches every reset pin through the bypass muxes at the functional period, and
+  # repair then buffers paths that only run at 40 ns. Sign-off times the bypass in its shift mode.
+  set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
   # Scan shift holds the scan enable on.
   set_case_analysis 1 [get_ports scan_en]

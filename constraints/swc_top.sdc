@@ -48,6 +48,11 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode keeps the reset synchronizers in the reset path.
   set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "flow"} {
+  # The flow closes the functional periods, and test_mode is static in every mode, so hold it at 0.
+  # Left free it reaches every reset pin through the bypass muxes at the functional period, and
+  # repair then buffers paths that only run at 40 ns. Sign-off times the bypass in its shift mode.
+  set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
   # Scan shift holds the scan enable on.
   set_case_analysis 1 [get_ports scan_en]
@@ -91,8 +96,14 @@ set_output_delay {*}$hclk_arrival -max 5.0 $ahb_outputs
 set_output_delay {*}$hclk_arrival -min 0.0 $ahb_outputs
 
 # Test ports
-# The specification gives these no budget. The tester side takes half the vclk period in each mode.
-set test_budget [expr {$vclk_period / 2}]
+# The specification gives these no budget. In shift the tester takes half the period. At the
+# functional period they carry no data, and the chains end on the east edge 3.6 mm from slice 0, so
+# the tester takes 2.0 ns and the rest is left to the wire.
+if {$mode eq "shift"} {
+  set test_budget [expr {$vclk_period / 2}]
+} else {
+  set test_budget 2.0
+}
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set test_outputs [get_ports scan_out*]
 set_input_delay {*}$vclk_arrival -max $test_budget $test_inputs

@@ -1,0 +1,56 @@
+# Screech-SWC slice sign-off
+include = "signoff/swc_slice.limits.toml"
+design = "designs/swc_slice.json"
+
+[files]
+synth = "build/swc_slice/synth/synth.v"
+def = "build/swc_slice/flow/results/6_final.def"
+gds = "build/swc_slice/flow/results/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/swc_slice.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/swc_slice.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the top's released vclk reset, registered again by the slice's reset register"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the slice's reset register, so the tester drives every reset pin from the top's vrst_n pin"
+
+# Slice ports keep 2.0 ns inside the slice after uncertainty; the top's registers take the rest.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 6.1675]
+output_ns = [0.0, 6.1675]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 37.75]
+output_ns = [0.0, 37.75]
+driver = "sg13g2_buf_4"
+load_ff = 15
