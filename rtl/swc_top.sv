@@ -40,6 +40,41 @@ module swc_top (
     .rst_n_out (video_rst_n)
   );
 
+  // Register the released reset again for each unit, so that no single net spans the die. The
+  // slices register it once more themselves, so every vclk register leaves reset at the same edge.
+  logic distributor_rst_n;
+  logic refill_rst_n;
+  logic join_rst_n;
+  logic rotator_rst_n;
+
+  swc_reset_sync #(.STAGES(1)) u_distributor_reset (
+    .clk       (vclk),
+    .rst_n_in  (video_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (distributor_rst_n)
+  );
+
+  swc_reset_sync #(.STAGES(1)) u_refill_reset (
+    .clk       (vclk),
+    .rst_n_in  (video_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (refill_rst_n)
+  );
+
+  swc_reset_sync #(.STAGES(1)) u_join_reset (
+    .clk       (vclk),
+    .rst_n_in  (video_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (join_rst_n)
+  );
+
+  swc_reset_sync #(.STAGES(1)) u_rotator_reset (
+    .clk       (vclk),
+    .rst_n_in  (video_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rotator_rst_n)
+  );
+
   // Chains 0 and 1 of the top are stitched in layout.
   assign scan_out[1:0] = 2'b00;
 
@@ -92,7 +127,7 @@ module swc_top (
     .hclk                  (hclk),
     .hrst_n                (hrst_n),
     .vclk                  (vclk),
-    .vrst_n                (video_rst_n),
+    .vrst_n                (refill_rst_n),
     .scan_en               (scan_en),
     .ctrl_enable           (ctrl_enable),
     .ctrl_first_slot       (ctrl_first_slot),
@@ -128,7 +163,7 @@ module swc_top (
 
   swc_request_distributor u_distributor (
     .vclk             (vclk),
-    .rst_n            (video_rst_n),
+    .rst_n            (distributor_rst_n),
     .scan_en          (scan_en),
     .enable           (video_enable),
     .ms_req_valid     (ms_req_valid),
@@ -161,7 +196,7 @@ module swc_top (
 
   swc_refill_staging u_refill (
     .vclk          (vclk),
-    .rst_n         (video_rst_n),
+    .rst_n         (refill_rst_n),
     .scan_en       (scan_en),
     .enable        (video_enable),
     .first_slot    (first_slot),
@@ -293,7 +328,7 @@ module swc_top (
 
   swc_join u_join (
     .vclk             (vclk),
-    .rst_n            (video_rst_n),
+    .rst_n            (join_rst_n),
     .scan_en          (scan_en),
     .issue_read       (req_valid),
     .issue_generation (issue_generation),
@@ -310,7 +345,7 @@ module swc_top (
   // E7 response register
   swc_rotator u_rotator (
     .vclk         (vclk),
-    .rst_n        (video_rst_n),
+    .rst_n        (rotator_rst_n),
     .scan_en      (scan_en),
     .join_data    (join_data),
     .rotate       (join_rotate),
@@ -320,8 +355,8 @@ module swc_top (
   );
 
   // event counters for the snapshot
-  always_ff @(posedge vclk or negedge video_rst_n) begin
-    if (!video_rst_n) begin
+  always_ff @(posedge vclk or negedge distributor_rst_n) begin
+    if (!distributor_rst_n) begin
       replay_count <= '0;
       slot_count <= '0;
     end else begin
