@@ -415,7 +415,10 @@ class Design:
             width, height = height, width
         return Rect(component["x"], component["y"], component["x"] + width, component["y"] + height)
 
-    def pin_box(self, name):
+    def pin_shapes(self, name):
+        return [box for box in self.pin_box(name, every=True)]
+
+    def pin_box(self, name, every=False):
         pin = self.pins[name]
         boxes = []
         layers = set()
@@ -428,6 +431,8 @@ class Design:
                 boxes.append(Rect(x + min(c[0] for c in corners), y + min(c[1] for c in corners),
                                   x + max(c[0] for c in corners), y + max(c[1] for c in corners)))
                 layers.add(layer)
+        if every:
+            return boxes
         if not boxes:
             return None, layers
         return Rect(min(b.x0 for b in boxes), min(b.y0 for b in boxes),
@@ -563,9 +568,9 @@ class Checks:
         wires = [wire for wire in self.placed.wires if overlaps_interior(wire[3], area)]
         grid = [wire for wire in wires if wire[4]]
         signal = [wire for wire in wires if not wire[4]]
+        # A supply pin has many shapes, so judge each shape and not their bounding box
         pins = [name for name in self.placed.pins
-                if self.placed.pin_box(name)[0] is not None
-                and overlaps_interior(self.placed.pin_box(name)[0], area)]
+                if any(overlaps_interior(box, area) for box in self.placed.pin_shapes(name))]
         text = (f"x {area.x0:.2f} to {area.x1:.2f}, y {area.y0:.2f} to {area.y1:.2f} um: "
                 f"{len(cells)} cells, {len(signal)} wire shapes, {len(grid)} grid shapes, {len(pins)} pins")
         examples = cells[:3] + sorted({f"{w[0]} on {w[1]}" for w in grid + signal})[:3] + pins[:3]

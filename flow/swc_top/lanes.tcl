@@ -1,0 +1,45 @@
+# North band lanes
+
+source [file join [file dirname [info script]] geometry.tcl]
+set block [ord::get_db_block]
+
+# Keep each slice's join register over its slice at the foot of the band and each response lane
+# over its slice at the head, so that only the rotator crosses between lanes.
+set foot [list [expr { $slice_top + 4.0 }] [expr { $slice_top + 0.4 * $north_band }]]
+set head [list [expr { $die_height - 0.4 * $north_band }] $core_y1]
+set groups {
+  join {^u_join\.join_data\\?\[(\d+)\\?\]} foot
+  response {^u_rotator\.ms_rsp_data\\?\[(\d+)\\?\]} head
+}
+
+# collect the registers by lane
+set members [dict create]
+foreach inst [$block getInsts] {
+  foreach { kind pattern band } $groups {
+    if { [regexp $pattern [$inst getName] -> bit] } {
+      dict lappend members "$kind [expr { $bit / 128 }]" $inst
+    }
+  }
+}
+
+# make one inclusive region per group and lane
+foreach { kind pattern band } $groups {
+  lassign [set $band] y0 y1
+  for { set lane 0 } { $lane < 4 } { incr lane } {
+    set key "$kind $lane"
+    if { ![dict exists $members $key] || [llength [dict get $members $key]] != 128 } {
+      error "expected 128 $kind registers in lane $lane"
+    }
+    set x0 [lindex $slice_x $lane]
+    set x1 [expr { $x0 + $slice_width }]
+    set region [odb::dbRegion_create $block "${kind}_lane$lane"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+      [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+    set group [odb::dbGroup_create $region "${kind}_lane$lane"]
+    foreach inst [dict get $members $key] {
+      $group addInst $inst
+    }
+    puts [format "Lane %d %s registers in x %.1f to %.1f, y %.1f to %.1f" $lane $kind $x0 $x1 $y0 $y1]
+  }
+}
