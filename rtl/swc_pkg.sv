@@ -1,0 +1,20 @@
+// Screech-SWC constants
+
+package swc_pkg;
+
+  // write buffer, accepted range 4 to 12 entries
+  localparam int WB_ENTRIES = 8;
+  localparam int WB_THRESHOLD = (WB_ENTRIES / 2 < 2) ? 2 : WB_ENTRIES / 2;
+  localparam int WB_AGE_LIMIT = 32;
+
+  // request issue
+  localparam int REPLAY_DEPTH = 8;
+  localparam int SLOT_HOLDOFF = 6;
+
+  // refill invalidation bound in cycles
+  localparam int INV_DELAY = 4;
+
+  // identification register
+  localparam logic [31:0] ID_VALUE = 32'h5357_4301;
+
+endpackage
