@@ -55,17 +55,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=row124",
-      "+test=unaligned",
-      "+test=hold",
-      "+test=flush",
-      "+test=reset",
-      "+test=regs",
-      "+test=invalidate",
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=row124 +seed=1",
+      "+test=unaligned +seed=1",
+      "+test=hold +seed=1",
+      "+test=flush +seed=1",
+      "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=regs +seed=1",
+      "+test=invalidate +seed=1",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
