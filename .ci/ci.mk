@@ -1,0 +1,33 @@
+# Continuous integration targets
+
+CI_OUT := $(BUILD)/ci
+CI_FUNCTION := lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-place ci-equiv ci-early ci-checks
+
+ci: ci-function ci-place ci-equiv ci-early ci-checks
+	@echo "ci: every step passed"
+
+# Run the bench and its mutants at both levels
+ci-function:
+	@echo "ci: bench and mutants of swc_top"
+	signoff run signoff/swc_top.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/swc_top
+	@echo "ci: bench and mutants of swc_slice"
+	signoff run signoff/swc_slice.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/swc_slice
+
+# Place the slice and check the placed database
+ci-place: place-slice
+	@echo "ci: slice placed"
+
+# Prove the placed slice equal to its RTL
+ci-equiv: equiv-placed-slice
+
+# Hold each level's constraints to the limits before routing
+ci-early: $(SLICE_FLOW)/results/3_place.def synth-top
+	@echo "ci: early sign-off of swc_slice on its placed layout"
+	signoff run signoff/swc_slice.toml -j $(THREADS) --early $(SLICE_FLOW)/results/3_place.def
+	@echo "ci: early sign-off of swc_top on its netlist"
+	signoff run signoff/swc_top.toml -j $(THREADS) --early $(TOP_SYNTH)/synth.v
+
+# Hold the placed slice and the flow settings to the floorplan and scan targets
+ci-checks: check-selftest check-placed-slice check-floorplan-slice scan-shift-selftest scan-shift-slice
