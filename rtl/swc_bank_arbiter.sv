@@ -12,7 +12,8 @@ module swc_bank_arbiter (
   output logic [3:0]      sram_write,
   output logic [3:0][7:0] sram_address,
   output logic [3:0]      write_grant,
-  output logic            read_parity
+  output logic            read_parity,
+  output logic            first_bank
 );
 
   // split the request into its groups
@@ -27,22 +28,21 @@ module swc_bank_arbiter (
   assign first_address[0] = {read_row[4:1], pair + {3'd0, read_x[3]}};
   assign first_address[1] = {read_row[4:1], pair};
 
-  // hold the second access of an unaligned read
+  // Hold the second access of an unaligned read. The bank of the first group also steers the read data.
   logic       second_valid;
-  logic       second_bank;
   logic       second_parity;
   logic [7:0] second_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_valid <= 1'b0;
-      second_bank <= 1'b0;
+      first_bank <= 1'b0;
       second_parity <= 1'b0;
       second_address <= '0;
       read_parity <= 1'b0;
     end else begin
       second_valid <= read_valid & unaligned;
-      second_bank <= read_x[3];
+      first_bank <= read_x[3];
       second_parity <= read_row[0];
       second_address <= {read_row[4:1], pair + 4'd1};
       read_parity <= second_valid ? second_parity : read_row[0];
@@ -56,7 +56,7 @@ module swc_bank_arbiter (
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
       first_read[macro] = read_valid & (read_row[0] == macro[0]);
-      second_read[macro] = second_valid & (second_bank == macro[1]) & (second_parity == macro[0]);
+      second_read[macro] = second_valid & (first_bank == macro[1]) & (second_parity == macro[0]);
       write_grant[macro] = entry_ready[macro] & ~first_read[macro] & ~second_read[macro];
       sram_enable[macro] = first_read[macro] | second_read[macro] | write_grant[macro];
       sram_write[macro] = write_grant[macro];

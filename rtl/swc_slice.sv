@@ -25,7 +25,7 @@ module swc_slice (
   output logic         wb_empty
 );
 
-  // Scan chains are stitched in layout.
+  // Scan chains are stitched in layout, so the outputs are tied low here.
   assign scan_out = 2'b00;
 
   // register the reset again
@@ -40,7 +40,7 @@ module swc_slice (
     .rst_n_out (slice_rst_n)
   );
 
-  // E1 input register
+  // register the inputs at E1
   logic       read_valid;
   logic       slot_valid;
   logic [4:0] read_row;
@@ -68,7 +68,7 @@ module swc_slice (
     .clear_all   (clear_all)
   );
 
-  // valid lookup in cycle 1
+  // look up the valid bits in cycle 1
   logic [3:0]      sram_enable;
   logic [3:0]      sram_write;
   logic [3:0][7:0] sram_address;
@@ -88,7 +88,7 @@ module swc_slice (
     .lookup_ok     (lookup_ok)
   );
 
-  // refill entries
+  // buffer the refill entries
   logic [3:0]       entry_ready;
   logic [3:0][7:0]  entry_address;
   logic [3:0][63:0] entry_data;
@@ -113,8 +113,9 @@ module swc_slice (
     .wb_empty      (wb_empty)
   );
 
-  // macro access
+  // arbitrate each macro
   logic read_parity;
+  logic bank_e2;
 
   swc_bank_arbiter u_arbiter (
     .clk           (vclk),
@@ -128,10 +129,11 @@ module swc_slice (
     .sram_write    (sram_write),
     .sram_address  (sram_address),
     .write_grant   (write_grant),
-    .read_parity   (read_parity)
+    .read_parity   (read_parity),
+    .first_bank    (bank_e2)
   );
 
-  // macros, indexed {bank, row parity}
+  // place the macros, indexed {bank, row parity}
   logic [3:0][63:0] sram_read_data;
 
   swc_sram_256x64 u_sram_b0_h0 (
@@ -174,11 +176,10 @@ module swc_slice (
     .read_data  (sram_read_data[3])
   );
 
-  // E2 to E4 request pipeline
+  // carry the flags from E2 to E4
   logic       ok_e2;
   logic       ok_e3;
   logic       ok_e4;
-  logic       bank_e2;
   logic       bank_e3;
   logic       bank_e4;
   logic [2:0] shift_e2;
@@ -190,7 +191,6 @@ module swc_slice (
       ok_e2 <= 1'b0;
       ok_e3 <= 1'b0;
       ok_e4 <= 1'b0;
-      bank_e2 <= 1'b0;
       bank_e3 <= 1'b0;
       bank_e4 <= 1'b0;
       shift_e2 <= '0;
@@ -200,7 +200,6 @@ module swc_slice (
       ok_e2 <= read_valid & lookup_ok;
       ok_e3 <= ok_e2;
       ok_e4 <= ok_e3;
-      bank_e2 <= read_x[3];
       bank_e3 <= bank_e2;
       bank_e4 <= bank_e3;
       shift_e2 <= read_x[2:0];
@@ -247,7 +246,7 @@ module swc_slice (
     .pixels_out (aligned_pixels)
   );
 
-  // E5 output register
+  // register the response at E5
   always_ff @(posedge vclk or negedge slice_rst_n) begin
     if (!slice_rst_n) begin
       rsp_data <= '0;

@@ -33,10 +33,10 @@ module swc_write_buffer
   logic [WB_ENTRIES-1:0][63:0] entry_word;
   logic [WB_ENTRIES-1:0][1:0]  entry_macro;
 
-  // take the lowest free entry
-  logic [WB_ENTRIES-1:0] free;
-  assign free = ~entry_valid;
-  assign load = (free & (~free + 1'b1)) & {WB_ENTRIES{wr_valid}};
+  // load the picked free entry
+  logic [WB_ENTRIES-1:0] pick;
+
+  assign load = pick & {WB_ENTRIES{wr_valid}};
 
   // Load each entry through its own clock gate. The data inputs come straight from the slice ports.
   for (genvar entry = 0; entry < WB_ENTRIES; entry++) begin : gen_entry
@@ -70,22 +70,43 @@ module swc_write_buffer
     assign entry_macro[entry] = {group[0], row[0]};
   end
 
-  // age matrix, older[i][j] set when entry i is older than entry j
-  logic [WB_ENTRIES-1:0][WB_ENTRIES-1:0] older;
+  // Keep one age bit per pair of entries (i < j), set when entry i is older. A loaded entry becomes the youngest.
+  localparam int PAIRS = WB_ENTRIES * (WB_ENTRIES - 1) / 2;
+
+  function automatic int pair_index(int i, int j);
+    return i * WB_ENTRIES - i * (i + 1) / 2 + j - i - 1;
+  endfunction
+
+  logic [PAIRS-1:0] first_older;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      older <= '0;
+      first_older <= '0;
     end else begin
       for (int i = 0; i < WB_ENTRIES; i++) begin
-        for (int j = 0; j < WB_ENTRIES; j++) begin
-          if (i == j) begin
-            older[i][j] <= 1'b0;
-          end else if (load[j]) begin
-            older[i][j] <= 1'b1;
+        for (int j = i + 1; j < WB_ENTRIES; j++) begin
+          if (load[j]) begin
+            first_older[pair_index(i, j)] <= 1'b1;
           end else if (load[i]) begin
-            older[i][j] <= 1'b0;
+            first_older[pair_index(i, j)] <= 1'b0;
           end
+        end
+      end
+    end
+  end
+
+  // expand to the full matrix, older[i][j] set when entry i is older than entry j
+  logic [WB_ENTRIES-1:0][WB_ENTRIES-1:0] older;
+
+  always_comb begin
+    for (int i = 0; i < WB_ENTRIES; i++) begin
+      for (int j = 0; j < WB_ENTRIES; j++) begin
+        if (i < j) begin
+          older[i][j] = first_older[pair_index(i, j)];
+        end else if (i > j) begin
+          older[i][j] = ~first_older[pair_index(j, i)];
+        end else begin
+          older[i][j] = 1'b0;
         end
       end
     end
@@ -139,7 +160,7 @@ module swc_write_buffer
     end
   end
 
-  // entries that stay after this edge
+  // keep the entries that are not written
   logic [WB_ENTRIES-1:0] kept;
 
   assign kept = entry_valid & ~written;
@@ -152,6 +173,29 @@ module swc_write_buffer
       entry_valid <= valid_next;
     end
   end
+
+  // Pick the lowest free entry for the next edge in advance, so wr_valid passes few gates before any register.
+  // Bit 0 is stored inverted, because it resets to 1 and no flop with an asynchronous set is in use.
+  logic [WB_ENTRIES-1:0] free_idle;
+  logic [WB_ENTRIES-1:0] free_loaded;
+  logic [WB_ENTRIES-1:0] pick_idle;
+  logic [WB_ENTRIES-1:0] pick_loaded;
+  logic [WB_ENTRIES-1:0] pick_stored;
+
+  assign free_idle = ~kept;
+  assign free_loaded = ~kept & ~pick;
+  assign pick_idle = free_idle & (~free_idle + 1'b1);
+  assign pick_loaded = free_loaded & (~free_loaded + 1'b1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_stored <= '0;
+    end else begin
+      pick_stored <= (wr_valid ? pick_loaded : pick_idle) ^ WB_ENTRIES'(1);
+    end
+  end
+
+  assign pick = pick_stored ^ WB_ENTRIES'(1);
 
   // Count the wait of every entry, saturating at the age limit. A free entry stays at 0, so a new one starts there.
   logic [WB_ENTRIES-1:0][AGE_BITS-1:0] age;
