@@ -23,7 +23,16 @@ endef
 synthesis_summary = grep -E 'FLOW-040|worst slack|ERROR|OUT-012' $(1)/synth.log
 
 # Run the stock flow on the router, with the netlist from synthesis
-FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and it takes that bound
+# only among CTS_ARGS, which replace the stock tree settings. Where a level sets SWC_CTS_MAX_SKEW,
+# CTS_ARGS repeat that level's cluster size and buffer distance and add the bound.
+laypnr_tree_args = -sink_clustering_size $$(CTS_CLUSTER_SIZE) \
+	$$(if $$(CTS_BUF_DISTANCE),-distance_between_buffers $$(CTS_BUF_DISTANCE)) -max_skew $$(SWC_CTS_MAX_SKEW)
+FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) 'CTS_ARGS=$$(if $$(SWC_CTS_MAX_SKEW),$(laypnr_tree_args))'
+
+# laypnr's repairs also buffer nets that switching neighbours could flip, which no limit of the top
+# asks for, so the top's flow turns that off before global placement.
+TOP_FLOW_TOOLS = PRE_GLOBAL_PLACE_TCL=$(abspath tools/layout/top_repairs.tcl)
 
 # Prove a netlist equal to the RTL: $(call prove_equal,TOP,NETLIST,STAGES,WORK_DIR,CLOCKS,BLACK_BOXES,SOURCES)
 prove_equal = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) NUM_CORES=$(THREADS) \
