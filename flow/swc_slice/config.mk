@@ -43,8 +43,25 @@ export POST_RESIZE_TCL = $(SLICE_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/post_detail_place.tcl
 
 # Clock tree
+# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
 export CTS_CLUSTER_SIZE = 8
+# The buffer distance holds inside the bands. Across the SRAM pairs, which have no rows, the
+# tree's cells stand up to about 380 um apart.
+export CTS_BUF_DISTANCE = 160
+# Bound the skew of the tree, in ns, so that the registers on port paths stay near the mean
+# clock arrival that the port budgets count from
+export SWC_CTS_MAX_SKEW = 0.2
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_DIR)/post_cts.tcl
+
+# The SRAM inputs ask for up to 0.34 ns of hold at the fast corner, and routing moves it, so
+# hold repair keeps 0.1 ns in hand.
 export HOLD_SLACK_MARGIN = 0.1
 
-# Routing and finishing
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/post_global_route.tcl
+
+# Detailed route and fill
+# Decap cells are left out, because they break rule M1.b next to routed Metal1.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -57,7 +57,7 @@ if { $macros != 4 } {
   error "floorplan: the slice holds $macros macros, not 4"
 }
 
-# Width: the macro column, the west routing channel and a margin on each side
+# Width: the macro column, its routing channels west and east of it, and a margin on each side
 set channel 80.0
 set margin_x [expr { 10 * $site_width }]
 set margin_y $row_height

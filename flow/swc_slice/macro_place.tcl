@@ -34,8 +34,12 @@ set master [[dict get $macros "0 0"] getMaster]
 set width [expr { double([$master getWidth]) / $dbu }]
 set height [expr { double([$master getHeight]) / $dbu }]
 
-# Put the column against the east edge, which leaves the west channel
-set x [expr { $core_left + floor(($core_right - $core_left - $width) / $site_width) * $site_width }]
+# Leave routing channels west and east of the column, 60 um and 20 um. Over the macros only
+# TopMetal1 runs upright, so the wires of the response pins and of bank 1 at the east end need
+# the Metal2 and Metal4 tracks of the east gap to pass the column. The west channel stays wide
+# enough for its rows to reach both a VDD and a VSS strap of the grid.
+set east_gap 20.0
+set x [expr { $core_left + floor(($core_right - $core_left - $width - $east_gap) / $site_width) * $site_width }]
 
 # Stack the macros north to south, each pair facing its bank's band with its pins.
 # M(0,0) sits below the north strip, which keeps room for the port wires, and M(1,1)

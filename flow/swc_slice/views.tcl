@@ -31,10 +31,17 @@ if { $dropped == 0 } {
 }
 puts "views: $dropped set_driving_cell lines dropped from $stem.sdc"
 
-# Load the placed design and time it by its placement
+# Load the routed design with the parasitics that the final report extracted
 load_design $stem.odb ${stem}_views.sdc
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$stem.spef
+if { ![file exists $spef] } {
+  error "views: no parasitics in $spef"
+}
+read_spef $spef
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+report_checks -path_delay max -format end -group_path_count 1
+report_checks -path_delay min -format end -group_path_count 1
 
 # Write the timing model of this corner, and the abstract once
 write_timing_model -corner $corner -library_name swc_slice_$corner $views/swc_slice_$corner.lib
