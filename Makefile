@@ -33,7 +33,7 @@ TOP_CONFIG ?= flow/swc_top/config.mk
 # Flow scripts of a level: its own folder and those shared by both levels
 flow_files = $(sort $(1) $(shell find flow $(dir $(1)) -type f -not -path 'flow/$(2)/*' -not -name setup_platform.sh))
 
-.PHONY: help setup synth-slice synth-top equiv-slice equiv-top place-slice slice-views place-top versions clean FORCE
+.PHONY: help setup synth-slice synth-top equiv-slice equiv-top place-slice route-slice final-slice slice-views place-top route-top final-top versions clean FORCE
 
 help:
 	@echo "make setup        copy the platform to $(PLATFORM_DIR) without the 512x64 macro"
@@ -42,7 +42,12 @@ help:
 	@echo "make equiv-slice  prove the swc_slice netlist equal to the RTL"
 	@echo "make equiv-top    prove the swc_top netlist equal to the RTL, swc_slice as a black box"
 	@echo "make place-slice  floorplan and place swc_slice in $(SLICE_FLOW)"
+	@echo "make route-slice  build the clock tree of swc_slice and route it"
+	@echo "make final-slice  write the final database, DEF, netlist and GDS of swc_slice"
+	@echo "make slice-views  write the abstract and timing views of the routed swc_slice"
 	@echo "make place-top    floorplan and place swc_top in $(TOP_FLOW)"
+	@echo "make route-top    build the clock trees of swc_top and route it"
+	@echo "make final-top    fill swc_top and write its final database, DEF, netlist and GDS with the slices"
 	@echo "make versions     print the versions of the tools"
 	@echo "make clean        remove what these targets built"
 
@@ -136,19 +141,60 @@ $(SLICE_FLOW)/inputs.sha: $(SLICE_SYNTH)/synth.v FORCE
 $(SLICE_FLOW)/results/3_place.odb: $(SLICE_FLOW)/inputs.sha
 	$(call run_flow,$(SLICE_CONFIG),$(SLICE_FLOW),$(SLICE_SDC),$(SLICE_SYNTH)/synth.v,place)
 
-# Views of the placed slice for the top
+# Clock tree and routing of the slice
+# Detailed routing starts only from a global route without overflow, which the global
+# routing step counts in 5_1_grt_overflow.txt.
+route-slice: $(SLICE_FLOW)/results/5_route.odb
+
+$(SLICE_FLOW)/route.sha: $(SLICE_FLOW)/results/3_place.odb FORCE
+	$(call write_stamp,$(SLICE_FLOW)/inputs.sha $(SLICE_FLOW)/results/3_place.odb,route $(THREADS))
+
+$(SLICE_FLOW)/results/5_route.odb: $(SLICE_FLOW)/route.sha
+	rm -f $(SLICE_FLOW)/results/[456]_* $(SLICE_FLOW)/results/route.guide $(SLICE_FLOW)/logs/[456]_* \
+		$(SLICE_FLOW)/reports/[456]_* $(SLICE_FLOW)/reports/congestion*
+	$(call resume_flow,$(SLICE_CONFIG),$(SLICE_FLOW),$(SLICE_SDC),$(SLICE_SYNTH)/synth.v,do-cts do-5_1_grt,global_route)
+	@overflow=$(SLICE_FLOW)/reports/5_1_grt_overflow.txt; \
+	if ! grep -qx 'gcells over capacity: 0' $$overflow; then \
+		echo "route-slice: global route not clean: $$(cat $$overflow 2>&1), see $(SLICE_FLOW)/reports/congestion_final.rpt"; exit 1; fi
+	@echo "route-slice: global route has no overflow"
+	$(call resume_flow,$(SLICE_CONFIG),$(SLICE_FLOW),$(SLICE_SDC),$(SLICE_SYNTH)/synth.v,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	@test -f $(SLICE_FLOW)/reports/5_route_drc.rpt || { echo "route-slice: no router DRC report"; exit 1; }
+	@grep -h 'violation type' $(SLICE_FLOW)/reports/5_route_drc.rpt | sort | uniq -c | sed 's/^/route-slice: router DRC /' || echo "route-slice: router DRC clean"
+
+# Final database, DEF, netlist and GDS of the slice
+# The GDS is streamed from the final DEF with the cells' and SRAM's layouts. The merge goes on
+# past a cell without layout or an orphan cell, so its log must report neither. The SRAM's
+# empty placeholder cells are allowed by the platform and only warned of.
+SLICE_FINAL := $(addprefix $(SLICE_FLOW)/results/6_final.,odb def v)
+
+final-slice: $(SLICE_FLOW)/results/6_final.gds $(SLICE_FINAL)
+
+$(SLICE_FLOW)/final.sha: $(SLICE_FLOW)/results/5_route.odb FORCE
+	$(call write_stamp,$(SLICE_FLOW)/route.sha $(SLICE_FLOW)/results/5_route.odb,final $(THREADS))
+
+$(SLICE_FLOW)/results/6_final.gds: $(SLICE_FLOW)/final.sha
+	rm -f $(SLICE_FLOW)/results/6_* $(SLICE_FLOW)/logs/6_* $(SLICE_FLOW)/reports/6_*
+	$(call resume_flow,$(SLICE_CONFIG),$(SLICE_FLOW),$(SLICE_SDC),$(SLICE_SYNTH)/synth.v,do-finish do-gds,final)
+	@if grep '\[ERROR\]' $(SLICE_FLOW)/logs/6_1_merge.log || ! grep -q 'No orphan cells in the final layout' $(SLICE_FLOW)/logs/6_1_merge.log; then \
+		echo "final-slice: the GDS merge left cells without layout"; rm -f $@; exit 1; fi
+	@echo "final-slice: $@ written"
+
+$(SLICE_FINAL): $(SLICE_FLOW)/results/6_final.gds
+	@test -s $@ || { echo "final-slice: $@ is missing"; exit 1; }
+
+# Views of the routed slice for the top
 # Each corner's view is written in a session of its own, since a session with several corners
 # gives every view the slow clock-to-output.
 SLICE_VIEWS := $(SLICE_FLOW)/views/swc_slice.lef
 
 slice-views: $(SLICE_VIEWS)
 
-$(SLICE_VIEWS): $(SLICE_FLOW)/results/3_place.odb flow/swc_slice/views.tcl
-	@echo "slice-views: writing the abstract and one timing view a corner from the placed slice"
+$(SLICE_VIEWS): $(SLICE_FLOW)/results/6_final.odb flow/swc_slice/views.tcl
+	@echo "slice-views: writing the abstract and one timing view a corner from the routed slice"
 	rm -rf $(SLICE_FLOW)/views
 	for corner in slow typ fast; do \
 		$(call flow_command,$(SLICE_CONFIG),$(SLICE_FLOW),$(SLICE_SDC),$(SLICE_SYNTH)/synth.v) \
-			CORNERS=$$corner RUN_SCRIPT=$(abspath flow/swc_slice/views.tcl) VIEWS_SOURCE=3_place \
+			CORNERS=$$corner RUN_SCRIPT=$(abspath flow/swc_slice/views.tcl) VIEWS_SOURCE=6_final \
 			VIEWS_DIR=$(abspath $(SLICE_FLOW))/views RUN_LOG_NAME_STEM=views_$$corner run \
 			> $(SLICE_FLOW)/views_$$corner.log 2>&1 || { tail -n 40 $(SLICE_FLOW)/views_$$corner.log; exit 1; }; \
 	done
@@ -157,10 +203,58 @@ $(SLICE_VIEWS): $(SLICE_FLOW)/results/3_place.odb flow/swc_slice/views.tcl
 place-top: $(TOP_FLOW)/results/3_place.odb
 
 $(TOP_FLOW)/inputs.sha: $(TOP_SYNTH)/synth.v $(SLICE_VIEWS) FORCE
-	$(call write_stamp,$(TOP_SYNTH)/synth.v $(TOP_SDC) $(SLICE_FLOW)/views/* $(call flow_files,$(TOP_CONFIG),swc_slice) tools/tools.mk $(PLATFORM_STAMP),$(TOP_CONFIG) $(THREADS))
+	$(call write_stamp,$(TOP_SYNTH)/synth.v $(TOP_SDC) $(SLICE_FLOW)/views/* $(call flow_files,$(TOP_CONFIG),swc_slice) tools/tools.mk tools/layout/top_repairs.tcl $(PLATFORM_STAMP),$(TOP_CONFIG) $(THREADS))
 
 $(TOP_FLOW)/results/3_place.odb: $(TOP_FLOW)/inputs.sha
-	$(call run_flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SDC),$(TOP_SYNTH)/synth.v,SWC_SLICE_VIEWS=$(abspath $(SLICE_FLOW))/views place)
+	$(call run_flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SDC),$(TOP_SYNTH)/synth.v,$(TOP_FLOW_TOOLS) SWC_SLICE_VIEWS=$(abspath $(SLICE_FLOW))/views place)
+
+# Later stages of a level's flow, from its results folder: $(call resume_flow,CONFIG,FOLDER,SDC,NETLIST,TARGETS,LOG)
+define resume_flow
+@echo "$(2): running the flow for $(lastword $(5)), log in $(2)/$(6).log"
+$(call flow_command,$(1),$(2),$(3),$(4)) $(5) > $(2)/$(6).log 2>&1 || { tail -n 40 $(2)/$(6).log; exit 1; }
+endef
+
+# Clock trees and routing of the top
+route-top: $(TOP_FLOW)/results/5_route.odb
+
+$(TOP_FLOW)/route.sha: $(TOP_FLOW)/results/3_place.odb FORCE
+	$(call write_stamp,$(TOP_FLOW)/inputs.sha $(TOP_FLOW)/results/3_place.odb,route $(THREADS))
+
+# Detailed routing starts only from a global route in which no gcell edge holds more wires than it
+# has tracks. The last global route, after the repairs, decides.
+$(TOP_FLOW)/results/5_route.odb: $(TOP_FLOW)/route.sha
+	rm -f $(TOP_FLOW)/results/[456]_* $(TOP_FLOW)/results/route.guide $(TOP_FLOW)/logs/[456]_* \
+		$(TOP_FLOW)/reports/[456]_* $(TOP_FLOW)/reports/congestion*
+	$(call resume_flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SDC),$(TOP_SYNTH)/synth.v,$(TOP_FLOW_TOOLS) SWC_SLICE_VIEWS=$(abspath $(SLICE_FLOW))/views do-cts do-5_1_grt,global_route)
+	@log=$(TOP_FLOW)/logs/5_1_grt.log; \
+	last=$$(sed -n '/post_global_route.tcl/,$$p' $$log); \
+	if [ -z "$$last" ]; then echo "route-top: no last global route in $$log"; exit 1; fi; \
+	if echo "$$last" | grep -E 'more wires than free tracks|GRT-0116'; then echo "route-top: global route overflows"; exit 1; fi; \
+	echo "route-top: global route without overflow"; echo "$$last" | grep -E 'GRT-9010' | sed 's/^/route-top: /' || true
+	$(call resume_flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SDC),$(TOP_SYNTH)/synth.v,$(TOP_FLOW_TOOLS) SWC_SLICE_VIEWS=$(abspath $(SLICE_FLOW))/views do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	@test -f $(TOP_FLOW)/reports/5_route_drc.rpt || { echo "route-top: no router DRC report"; exit 1; }
+	@grep -h 'violation type' $(TOP_FLOW)/reports/5_route_drc.rpt | sort | uniq -c | sed 's/^/route-top: router DRC /' || echo "route-top: router DRC clean"
+
+# Final database and GDS of the top, with the routed slice merged in
+SLICE_FINAL_GDS := $(SLICE_FLOW)/results/6_final.gds
+TOP_FINAL := $(addprefix $(TOP_FLOW)/results/6_final.,odb def v)
+
+final-top: $(TOP_FLOW)/results/6_final.gds $(TOP_FINAL)
+
+$(TOP_FLOW)/final.sha: $(TOP_FLOW)/results/5_route.odb $(SLICE_FINAL_GDS) FORCE
+	$(call write_stamp,$(TOP_FLOW)/route.sha $(TOP_FLOW)/results/5_route.odb $(SLICE_FINAL_GDS),final $(THREADS))
+
+# The merge only reports a cell without layout, and goes on, so its log must name none and must
+# reach its last check. The SRAM's empty bit-cell views are allowed by the platform.
+$(TOP_FLOW)/results/6_final.gds: $(TOP_FLOW)/final.sha
+	rm -f $(TOP_FLOW)/results/6_* $(TOP_FLOW)/logs/6_* $(TOP_FLOW)/reports/6_*
+	$(call resume_flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SDC),$(TOP_SYNTH)/synth.v,$(TOP_FLOW_TOOLS) SWC_SLICE_VIEWS=$(abspath $(SLICE_FLOW))/views SWC_SLICE_GDS=$(abspath $(SLICE_FINAL_GDS)) do-finish do-gds,final)
+	@if grep '\[ERROR\]' $(TOP_FLOW)/logs/6_1_merge.log || ! grep -q 'No orphan cells in the final layout' $(TOP_FLOW)/logs/6_1_merge.log; then \
+		echo "final-top: the GDS merge left cells without layout"; rm -f $@; exit 1; fi
+	@echo "final-top: $@ written with $(SLICE_FINAL_GDS) merged"
+
+$(TOP_FINAL): $(TOP_FLOW)/results/6_final.gds
+	@test -s $@ || { echo "final-top: $@ is missing"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)/platform $(SLICE_SYNTH) $(SLICE_FLOW) $(TOP_SYNTH) $(TOP_FLOW) $(BUILD)/swc_slice/equiv $(BUILD)/swc_top/equiv

@@ -5,3 +5,19 @@ swc_slice,place-1,3_place,-0.947,,,,,,a485ed6,first_placement.rst
 swc_slice,place-2,3_place,0.259,0.000,-0.448,,,610477,3358dfb,first_placement.rst
 swc_top,place-1,3_place,-1.140,-31.394,,,,,a485ed6,first_placement.rst
 swc_top,place-2,3_place,1.346,0.000,-0.249,,,4981550,3358dfb,first_placement.rst
+swc_slice,route-1,4_cts,-0.575,,0.100,,,,,slice_route.rst
+swc_slice,route-2,5_1_grt,0.040,0.000,0.101,193,,622478,,slice_route.rst
+swc_slice,route-16,5_1_grt,0.391,0.000,0.101,0,0,615469,,slice_route.rst
+swc_slice,signoff-1,6_final,-0.412,-6.680,0.036,0,0,620696,,slice_signoff.rst
+swc_slice,signoff-2,6_final,0.286,0.000,0.027,0,0,615055,,slice_signoff.rst
+swc_slice,signoff-3,6_final,0.345,0.000,0.026,0,0,615474,,slice_signoff.rst
+swc_slice,signoff-4,6_final,0.324,0.000,0.023,0,0,615422,,slice_signoff.rst
+swc_top,route-1,5_route,,,,11,0,5001119,195cb74,top_route.rst
+swc_top,route-2,5_1_grt,1.603,0.000,0.104,44,0,4999460,bb4461c,top_route.rst
+swc_top,route-3,5_1_grt,,,,1,,,bb4461c,top_route.rst
+swc_top,route-4,6_final,1.119,0.000,0.082,0,0,4981280,bb4461c,top_route.rst
+swc_top,signoff-1,6_final,-17.029,-17.029,0.073,0,0,4981280,bb4461c,top_route.rst
+swc_top,route-6,6_final,0.763,0.000,0.079,0,0,4977070,bb4461c,top_route.rst
+swc_top,signoff-2,6_final,-16.865,-16.865,0.064,0,0,4977070,bb4461c,top_route.rst
+swc_top,route-8,6_final,0.953,0.000,0.107,0,0,4989950,bb4461c,top_route.rst
+swc_top,signoff-4,6_final,-17.148,-17.148,0.115,0,0,4989950,bb4461c,top_route.rst

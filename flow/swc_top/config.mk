@@ -17,7 +17,9 @@ SWC_SLICE_VIEWS ?= $(REPO_DIR)/build/swc_slice/flow/views
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef \
                          $(SWC_SLICE_VIEWS)/swc_slice.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+SWC_SLICE_GDS ?= $(REPO_DIR)/build/swc_slice/flow/results/6_final.gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds \
+                        $(SWC_SLICE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
                               $(SWC_SLICE_VIEWS)/swc_slice_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib \
@@ -44,3 +46,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/lanes.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

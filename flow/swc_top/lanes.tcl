@@ -43,3 +43,26 @@ foreach { kind pattern band } $groups {
     puts [format "Lane %d %s registers in x %.1f to %.1f, y %.1f to %.1f" $lane $kind $x0 $x1 $y0 $y1]
   }
 }
+
+# Keep the drain's output registers in the south-west corner, so that their bus to the slices runs
+# up the west strip and leaves the channels to the other wires between the south region and the band.
+set drain_x0 $core_x0
+set drain_x1 [expr { $core_x0 + 120.0 }]
+set drain_y1 [expr { $slice_y - 12.0 }]
+set drain_y0 [expr { $drain_y1 - 60.0 }]
+set region [odb::dbRegion_create $block drain]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr { round($drain_x0 * $dbu) }] [expr { round($drain_y0 * $dbu) }] \
+  [expr { round($drain_x1 * $dbu) }] [expr { round($drain_y1 * $dbu) }]
+set group [odb::dbGroup_create $region drain]
+set drain_count 0
+foreach inst [$block getInsts] {
+  if { [regexp {^u_refill\.(wr_data|wr_row|wr_group|wr_valid)\\?\[} [$inst getName]] } {
+    $group addInst $inst
+    incr drain_count
+  }
+}
+if { $drain_count != 78 } {
+  error "expected 78 drain output registers, found $drain_count"
+}
+puts [format "Drain registers in x %.1f to %.1f, y %.1f to %.1f" $drain_x0 $drain_x1 $drain_y0 $drain_y1]
