@@ -120,11 +120,18 @@ set_max_delay -ignore_clock_latency -from [get_ports vrst_n] 8.0
 set_false_path -hold -from [get_ports vrst_n]
 
 # Crossings between hclk and vclk
+# In shift the top's chains pass between the clocks through lockup latches and start or end at
+# ports with half the 40 ns period outside, so the bound there is the shift period less 2 ns.
+if {$mode eq "shift"} {
+  set crossing_bound 38.0
+} else {
+  set crossing_bound 8.0
+}
 # The clocks are asynchronous and every path between them ends at a synchronizer or at a register
-# that a synchronized handshake loads. Bound each such path to 8.0 ns, just under the vclk period.
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks vclk] 8.0
+# that a synchronized handshake loads. Bound each such path to just under the vclk period.
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks vclk] $crossing_bound
 # The same bound for the paths from vclk back into hclk.
-set_max_delay -ignore_clock_latency -from [get_clocks vclk] -to [get_clocks hclk] 8.0
+set_max_delay -ignore_clock_latency -from [get_clocks vclk] -to [get_clocks hclk] $crossing_bound
 # Edges of asynchronous clocks have no fixed offset, so no hold check applies from hclk to vclk.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks vclk]
 # Nor from vclk to hclk.
