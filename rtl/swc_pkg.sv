@@ -3,7 +3,7 @@
 package swc_pkg;
 
   // refill write buffer (4 to 12 entries accepted)
-  localparam int WB_ENTRIES = 8;
+  localparam int WB_ENTRIES = 12;
   localparam int WB_THRESHOLD = (WB_ENTRIES / 2 < 2) ? 2 : WB_ENTRIES / 2;
   localparam int WB_AGE_LIMIT = 32;
 
