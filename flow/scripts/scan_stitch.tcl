@@ -312,12 +312,12 @@ proc scan_stitch_chains { args } {
           $cell setLocation $x $y
           $cell setPlacementStatus PLACED
         }
-        set tie_net [odb::dbNet_create $block "scan_lockup_tie_$lockups"]
+        set tie_net [odb::dbNet_create $block "scan_lockup_tie_${lockups}_net"]
         [$tie findITerm $tie_pin] connect $tie_net
         [$latch findITerm $latch_reset] connect $tie_net
         [$latch findITerm $latch_d] connect $net
         [$latch findITerm $latch_gate] connect [[$previous findITerm $clock_pin] getNet]
-        set net [odb::dbNet_create $block "scan_lockup_$lockups"]
+        set net [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
         [$latch findITerm $latch_q] connect $net
         incr lockups
       }
