@@ -6,7 +6,8 @@ The plan was reviewed against the requirements alone by working concrete cases
 through it. Findings R1 to R10 came from the first plan and R11 to R14 from the
 review of its fixes. S1 and S2 came from a second reading of the fixed plan.
 The fixes are part of the specification. Testbench runs are named by their
-``+test`` argument, and coverage marked planned has not run yet.
+``+test`` argument, and those named here pass in the sign-off bench run at
+``WB_ENTRIES`` = 12. Coverage marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ The fixes are part of the specification. Testbench runs are named by their
        column is written about 256 cycles after its first beat.
      - ``+test=workload``, each column started at a macroblock start, the new
        slot read from the next macroblock with no held read, refill-to-valid
-       limit checked (planned)
+       limit checked
    * - R2
      - With independent slices, a request at ``y = 126`` on a slot still
        draining held slices 2 and 3 while slices 0 and 1 answered four requests
@@ -38,8 +39,8 @@ The fixes are part of the specification. Testbench runs are named by their
      - Slices in lockstep with no join FIFO. A read of an invalid word carries
        a cleared flag, and the top drops it with all younger results and
        reissues them from an 8-entry replay buffer.
-     - murphi message model, murphi slice pipeline model, ``+test=hold`` with
-       only some slices holding (planned)
+     - ``+test=hold`` with only some slices holding. The murphi message and
+       slice pipeline models are planned.
    * - R3
      - Forced writes stalled each slice at its own time, and four request
        credits against a four-cycle credit loop let the stalls add up. A
@@ -48,15 +49,16 @@ The fixes are part of the specification. Testbench runs are named by their
      - high
      - Write slots granted by the top to all slices at once, in a cycle with no
        read issued. No request credits.
-     - ``+test=workload`` with a constant and a sweeping row, each at least
-       448, murphi message model for each slot request granted (planned)
+     - ``+test=workload`` with a constant and a sweeping row, at least 469
+       response cycles in every macroblock. The murphi message model for each
+       slot request granted is planned.
    * - R4
      - Nine registers lay between the accepting edge and the pins, and the
        requester sampled the response at the ninth edge against a limit of 8.
      - medium
      - Latency counted to the requester's sampling edge. The rotator feeds the
        response register, loaded at E7 and sampled at edge 8.
-     - ``+test=latency`` (planned)
+     - ``+test=latency``, 8 edges
    * - R5
      - The slice's reset pipeline register was scanned with its bypass upstream
        in the top. The first 0 shifted into it reset the slice, and the chains
@@ -64,8 +66,10 @@ The fixes are part of the specification. Testbench runs are named by their
      - high
      - ``test_mode`` bypasses each reset synchronizer and reset pipeline
        register at its output, in the top and in each slice.
-     - scan shift simulation through all chains of both levels, sign-off
-       crossings in the ``shift`` mode (planned)
+     - scan shift simulation through every chain of both levels with 0
+       mismatches (``make scan-shift-slice scan-shift-top``), recovery in the
+       ``shift`` mode met in sign-off of both routed levels (signoff-4 of each).
+       The sign-off crossings check in the ``shift`` mode is planned.
    * - R6
      - With ``hrst_n`` through a two-stage synchronizer, a write in the first
        cycle after release ended with OKAY while the registers were still in
@@ -73,8 +77,8 @@ The fixes are part of the specification. Testbench runs are named by their
      - medium
      - ``hrst_n`` is released synchronously by the fabric and used directly,
        with recovery and removal timed.
-     - ``+test=resets``, a write and a read back in the first cycle after
-       ``hrst_n`` rises (planned)
+     - ``+test=reset``, a write and a read back in the first cycle after
+       ``hrst_n`` rises
    * - R7
      - A flush with 56 beats still staged let them set valid bits after the
        clear. Restarting the beat count at 0 while the DMA was at beat 100
@@ -82,9 +86,8 @@ The fixes are part of the specification. Testbench runs are named by their
      - medium
      - A flush takes effect between columns with the staging and write buffers
        empty. The DMA restarts at beat 0 after a flush or a ``vclk`` reset.
-     - ``+test=flush`` with a column in flight, ``+test=resets`` with a
+     - ``+test=flush`` with a column in flight, ``+test=reset`` with a
        ``vrst_n`` pulse in mid-column, each followed by reads of the slot
-       (planned)
    * - R8
      - With one row parity per logic band, each parity select joined macros 685
        um apart, and about 278 wires had to pass two macros in an 80 um channel
@@ -92,22 +95,23 @@ The fixes are part of the specification. Testbench runs are named by their
      - medium
      - One bank per band, with each parity select beside its two macros. About
        150 wires cross.
-     - slice global route with no overflow, congestion map in the run record
-       (planned)
+     - slice global route with 0 overflow and 0 router violations, the
+       congestion report in the slice routing record (route-16)
    * - R9
      - Choosing ``WB_ENTRIES`` for cell count alone could take it to 4, below
        the value at which the throughput is stated.
      - medium
      - The range 4 to 12 stays a sizing choice, and the throughput is measured
        at the released value and at 8.
-     - ``+test=workload`` at the released ``WB_ENTRIES`` and at 8 (planned)
+     - ``+test=workload`` at the released ``WB_ENTRIES`` of 12 and at 8
+       (``make throughput-wb8``), 469 response cycles at each
    * - R10
      - The rotator's longest path spans five lane pitches, about 4.5 mm, not
        2.7 mm.
      - low
      - Budget corrected. About 4.6 ns derated still fits one cycle.
-     - top placement and top route, slow-corner timing of the join to response
-       paths (planned)
+     - top route, join-to-response paths through the rotator at +2.38 ns at
+       the slow corner (top routing record, route-8)
    * - R11
      - With slots asked for only at the threshold, a constant row at ``y =
        124`` left the pair for rows 124 to 127 below it until the next column
@@ -117,8 +121,8 @@ The fixes are part of the specification. Testbench runs are named by their
      - high
      - A slice also asks for a slot when an entry has waited ``WB_AGE_LIMIT``
        cycles.
-     - ``+test=row124``, ``+test=flush`` with a DMA pause and entries waiting,
-       murphi message model for each entry written (planned)
+     - ``+test=row124``, ``+test=flush`` with a DMA pause and entries waiting.
+       The murphi message model for each entry written is planned.
    * - R12
      - A held read whose word sat in a write buffer was replayed with its
        younger reads on the same macros in each cycle, and slots came only
@@ -127,22 +131,22 @@ The fixes are part of the specification. Testbench runs are named by their
      - high
      - A held read on a buffered word raises a slot request, and slots go ahead
        of replays.
-     - murphi message model for deadlock, ``+test=hold`` with a buffered word
-       under a constant row (planned)
+     - ``+test=hold`` with a buffered word under a constant row. The murphi
+       message model for deadlock is planned.
    * - R13
      - A replay issued in the cycle after an unaligned request met that
        request's second access on the same bank, and returned the wrong word
        with its flag set.
      - high
      - The spacing rule holds for new and replayed issues alike.
-     - ``+test=unaligned``, murphi slice pipeline model for one operation per
-       macro per cycle (planned)
+     - ``+test=unaligned``. The murphi slice pipeline model for one operation
+       per macro per cycle is planned.
    * - R14
      - The plan said that only a held read costs latency, but each younger read
        in flight is dropped and replayed with it, by a whole round each time.
      - medium
      - The specification states which reads a hold delays and by how much.
-     - ``+test=hold`` checks the delay of each younger read (planned)
+     - ``+test=hold`` checks the delay of each younger read
    * - S1
      - A flush waits for a column boundary and does not complete when the DMA
        stops in mid-column.
@@ -150,7 +154,7 @@ The fixes are part of the specification. Testbench runs are named by their
      - With ``ENABLE`` = 0 a flush does not wait for the boundary and discards
        the partial column. Clearing ``ENABLE`` also releases a flush that is
        already waiting.
-     - ``+test=flush`` with the DMA stopped in mid-column (planned)
+     - ``+test=flush`` with the DMA stopped in mid-column
    * - S2
      - If ``FLUSH_BUSY`` came back from ``vclk`` through the synchronizers, a
        ``STATUS`` read right after the ``CTRL.FLUSH`` write could read 0, and
@@ -158,8 +162,7 @@ The fixes are part of the specification. Testbench runs are named by their
      - medium
      - ``FLUSH_BUSY`` is set in ``hclk`` by the write and cleared only by the
        acknowledgement.
-     - ``+test=registers``, a ``STATUS`` read in the transfer after the write
-       (planned)
+     - ``+test=regs``, a ``STATUS`` read in the transfer after the write
 
 The review found sound the address mapping and its wrap cases, one operation
 per macro and cycle, the die and keep-out arithmetic, the pin counts and

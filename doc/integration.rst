@@ -5,9 +5,9 @@ Screech-SWC integration notes
 Screech-SWC is delivered as two hardened levels. ``swc_slice`` is hardened once
 and placed four times as ``u_slice0`` to ``u_slice3``. ``swc_top`` contains the
 four slices, the request distributor, the rotator, the refill staging and the
-registers, on a die of 3,650 x 2,281.25 um with the PLL keep-out on its south
-edge. The floorplan and its sizes are derived in the specification (Screech-SWC
-specification), section Floorplan. The ports and registers are specified in
+registers, on a die of 3,649.92 x 2,281.20 um with the PLL keep-out on its
+south edge. The floorplan and its sizes are derived in the specification
+(Screech-SWC specification), section Floorplan. The ports and registers are specified in
 Screech-SWC ports and registers.
 
 
@@ -35,7 +35,7 @@ Hand-off views
    * - Liberty
      - timing view including the clock latency from the pin to each register
      - timing view of the whole block
-     - slow, fast
+     - slow, typical, fast
    * - Netlist
      - routed, with scan stitched
      - routed, slices as instances
@@ -59,6 +59,9 @@ Hand-off views
    * - slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
    * - fast
      - 1.32 V, -40 C
      - 1.32 V, -55 C, the kit's only fast SRAM view
@@ -66,7 +69,12 @@ Hand-off views
 Each Liberty view is written in a session that loads its own corner alone, from
 an SDC without driving cells. With several corners loaded, the fast view would
 take the slow clock-to-output and hide hold misses at the next level. When you
-time the top flat, read each slice's SPEF under its instance path.
+time the top flat, read each slice's SPEF under its instance path, as ``make
+flat-timing`` does at the slow and fast corners in both modes.
+
+``make final-slice`` and ``make slice-views`` write the slice's views, and
+``make final-top`` writes the top's GDS, DEF, netlist and SPEF. The top's LEF
+and Liberty views have no target yet.
 
 
 Memories
@@ -91,22 +99,24 @@ macro maps to two macros of the new release, split by local row parity.
      - two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (``u_sram_b0_h0``,
        ``u_sram_b0_h1``)
      - 2 x 16 Kbit
-     - pending layout
+     - at least +0.324 ns, routed
    * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``, bank 1
      - 1
      - 32 Kbit
      - two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (``u_sram_b1_h0``,
        ``u_sram_b1_h1``)
      - 2 x 16 Kbit
-     - pending layout
+     - at least +0.324 ns, routed
 
 The capacity is unchanged at 64 Kbit per slice and 256 Kbit in the four slices,
 and so are the 64-bit read width and the one-cycle read. The budget in the
-specification leaves an estimated 2.2 ns of read path slack at the slow corner,
-and the routed figure replaces it once the slices are timed. The two refill
-staging macros in the top are also ``RM_IHPSG13_1P_256x64_c2_bm_bist``, which
-makes 18 macros in all. The technology set-up drops all views of the 512x64,
-and a netlist or DEF that still instantiates it fails at link.
+specification leaves an estimated 2.2 ns of read path slack at the slow corner.
+The routed slice's worst setup slack over all its paths is +0.324 ns at the
+slow corner with the sign-off parasitics (slice sign-off record, signoff-4), so
+the read path has at least that much. The two refill staging macros in the top
+are also ``RM_IHPSG13_1P_256x64_c2_bm_bist``, which makes 18 macros in all. The
+technology set-up drops all views of the 512x64, and a netlist or DEF that
+still instantiates it fails at link.
 
 
 Pins
@@ -178,17 +188,19 @@ Clocks
      - 118.8 MHz, 8.4175 ns
      - 25 MHz, 40 ns
      - 250 ps, 50 ps
-     - trunk from the south pin, one tree in each slice
+     - trunk of ten buffers from the south pin, tree builder's spine in the
+       north band, one tree in each slice
    * - ``hclk``
      - 100 MHz, 10 ns
      - 25 MHz, 40 ns
      - 300 ps, 50 ps
-     - small tree in the AHB region
+     - 25 buffers in the AHB region
 
 The two clocks are asynchronous. Each signal between them passes through the
 synchronizers and handshakes of ``swc_cdc`` and ``swc_sync``. The top's
 ``vclk`` tree is balanced to the clock latency in the slice's timing views, so
-take those views and the top's tree from the same build.
+take those views and the top's tree from the same build. The trees as routed
+are given in the specification, section Clocking.
 
 
 Resets
@@ -205,7 +217,7 @@ Resets
      - Ready after release
    * - ``vrst_n``
      - asynchronous
-     - through the block's own synchronizer
+     - through the block's own synchronizer and one pipeline register
      - 4 ``vclk`` cycles
      - first request and first beat taken by the 8th ``vclk`` edge
    * - ``hrst_n``
@@ -283,4 +295,6 @@ disabled. A chain has a lockup latch wherever it changes clock.
 
 Chain ``2+2s+j`` enters slice ``s`` at ``scan_in[j]`` and leaves it at
 ``scan_out[j]``. The chains are stitched by location after the first global
-placement, and their lengths are known only from the layout.
+placement, so their lengths follow the layout. At ``WB_ENTRIES`` = 8 each top
+chain held 869 flops and each slice chain 1,088, and ``make scan-shift-top``
+shifted a pattern through all ten with no mismatch.

@@ -176,8 +176,8 @@ that is not held, ``ms_rsp_valid`` and ``ms_rsp_data`` are driven from edge 7
 and you sample them at edge 8. The read latency is therefore 8 cycles. A held
 read and the younger reads in flight are delayed as the specification states in
 section Held reads and replay. The response has no ready, and you must take it
-in the cycle in which ``ms_rsp_valid`` is high. ``ms_rsp_data`` has no meaning
-while ``ms_rsp_valid`` is 0.
+in the cycle in which ``ms_rsp_valid`` is high. While ``ms_rsp_valid`` is 0,
+``ms_rsp_data`` keeps its last value.
 
 Refill
 ------
@@ -197,7 +197,8 @@ write takes effect at the edge that ends its data phase, and a read in the next
 transfer returns the new value. Only word writes take effect, and reads return
 the whole register whatever ``ahb_hsize`` is. ``ahb_haddr[1:0]`` is ignored. An
 address with ``ahb_haddr[11:5]`` not 0, or an offset without a register, reads
-0 and ignores writes.
+0 and ignores writes. ``ahb_hrdata`` is 0 in every cycle that is not the data
+phase of a read.
 
 
 Ports of swc_slice
@@ -311,7 +312,8 @@ and ``rsp_ok`` 4 edges later, at E5.
      - 1
      - out
      - ``vclk``
-     - result flag, all words of the read were valid
+     - result flag, all words of the read were valid, 0 in a cycle without a
+       read
    * - ``slot_req``
      - 1
      - out
@@ -406,7 +408,8 @@ the table does not list read 0 and ignore writes.
      - STAGED
      - RO
      - 0
-     - beats in the staging, 0 to 512
+     - beats accepted and not yet read by the drain, the one in the refill
+       input register included, 0 to 512
    * - 0x10
      - ``REPLAY_COUNT``
      - 31:0
@@ -425,8 +428,9 @@ the table does not list read 0 and ignore writes.
 ``CTRL``, ``RF_SLOT`` and ``FLUSH_BUSY`` are ``hclk`` registers. The reset
 values in the table are those after ``hrst_n``. The counters are cleared by
 ``vrst_n``. After ``hrst_n`` the counters and the ``STATUS`` fields SLOT and
-STAGED read 0 until the next snapshot from ``vclk`` arrives, and VRESET follows
-the ``vclk`` reset state within three ``hclk`` cycles.
+STAGED read 0 until the next snapshot from ``vclk`` arrives. VRESET reads 0 for
+the two ``hclk`` cycles after ``hrst_n`` rises and then follows the ``vclk``
+reset state within three ``hclk`` cycles.
 
 ``RF_SLOT`` must be changed only while ``CTRL.ENABLE`` is 0, and at least five
 ``hclk`` cycles before the ``CTRL`` write that requests the next flush or
@@ -510,9 +514,10 @@ Where requests meet
    * - An AHB access and ``hrst_n``
      - A transfer whose address or data phase sees ``hrst_n`` low has no
        effect and its read data are not valid. A transfer in the first cycle
-       after ``hrst_n`` rises is served. A flush that the ``vclk`` side had
-       already seen is completed, others are dropped, and ``FLUSH_BUSY`` reads
-       0 after the reset in both cases.
+       after ``hrst_n`` rises is served. The reset abandons a pending flush.
+       One that takes effect in ``vclk`` before the reset reaches it through
+       the synchronizer is done, and ``FLUSH_BUSY`` reads 0 after the reset in
+       both cases.
    * - An AHB access and ``vrst_n``
      - All registers stay accessible, and writes to ``CTRL`` and
        ``RF_SLOT`` take effect and reach ``vclk`` after the reset. While
@@ -535,7 +540,7 @@ Where requests meet
        ``STATUS`` read in the next transfer reads 1. It reads 0 only after the
        flush has been done in ``vclk`` and acknowledged.
    * - ``CTRL.FLUSH`` written while ``FLUSH_BUSY`` is 1
-     - No further effect. The pending flush covers it.
+     - It merges into the flush in progress and has no further effect.
    * - ``ENABLE`` = 0 and FLUSH = 1 in one write
      - Both take effect. Whichever reaches ``vclk`` first, the flush follows
        the ``ENABLE`` = 0 rule once the cleared ``ENABLE`` arrives.
