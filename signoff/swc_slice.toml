@@ -30,7 +30,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the top's released vclk reset, registered again by the slice's reset register"
+stages = 1
+reason = "the top's released vclk reset, already synchronous to vclk, registered once more by the slice's reset register so that the slice leaves reset with the top"
 
 [[crossing]]
 scheme = "other"

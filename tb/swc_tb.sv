@@ -16,6 +16,9 @@ module swc_tb;
   localparam int MIN_READ_CYCLES = 448;
   localparam int REPLAY_DEPTH = 8;
   localparam int SLOT_HOLDOFF = 6;
+  localparam int WB_ENTRIES = 12;
+  localparam int WB_THRESHOLD = WB_ENTRIES / 2 < 2 ? 2 : WB_ENTRIES / 2;
+  localparam int WB_AGE_LIMIT = 32;
   localparam int VRST_MIN_CYCLES = 4;
   localparam int HRST_MIN_CYCLES = 2;
   localparam int READY_LOW_EDGES = 3;
@@ -32,6 +35,12 @@ module swc_tb;
   // A snapshot is at most 32 vclk cycles old, and the read itself takes 4.
   localparam int SNAPSHOT_LAG = 36;
   localparam int DEADLOCK_EDGES = 4000;
+  // Buffered entries are written soon after the age limit. The slack covers
+  // the drain, the slot round trip and the replay round of a waiting read.
+  localparam int AGE_SLACK = 16;
+  localparam int WRITE_BOUND = WB_AGE_LIMIT + 4 * LATENCY;
+  // Long enough for the age rule to empty every write buffer
+  localparam int QUIET_CYCLES = 3 * WB_AGE_LIMIT;
   localparam real WATCHDOG_NS = 4.0e6;
 
   // Clocks
@@ -186,6 +195,7 @@ module swc_tb;
   int          gen_rate;
   int          gen_unaligned;
   int          gen_wrap;
+  int          gen_bank;
   logic [15:0] gen_slots;
   int          sweep_row;
   int          next_tag;
@@ -226,6 +236,11 @@ module swc_tb;
   int          mb_slot;
   longint      beat0_edge;
   bit          flush_pending;
+  longint      beat_edges[BEATS];
+
+  // Write slot monitor
+  bit          slot_watch;
+  longint      slot_edges[$];
 
   // Reset and enable monitors
   bit          in_vreset;
@@ -294,9 +309,14 @@ module swc_tb;
         default: y = random_below(ROWS);
       endcase
       if (chance(gen_unaligned)) begin
-        offset = 1 + random_below(14);
-        if (offset >= 8)
-          offset++;
+        // offsets 1 to 7 start in an even group, 9 to 15 in an odd one
+        if (gen_bank >= 0) begin
+          offset = 8 * gen_bank + 1 + random_below(7);
+        end else begin
+          offset = 1 + random_below(14);
+          if (offset >= 8)
+            offset++;
+        end
       end else begin
         offset = 8 * random_below(2);
       end
@@ -431,6 +451,7 @@ module swc_tb;
       window.column_start(dma_slot, vedge);
       beat0_edge = vedge;
     end
+    beat_edges[dma_beat] = vedge;
     if (verbose && (dma_beat % 32 == 0 || dma_beat == BEATS - 1))
       $display("beat %0d: slot %0d beat %0d", vedge, dma_slot, dma_beat);
     if (!window.beat(dma_slot, dma_beat, rf_data, vedge))
@@ -505,6 +526,10 @@ module swc_tb;
     if (!in_vreset && ms_rsp_valid === 1'b1)
       record_response();
     window.prune_edge = outstanding.size() > 0 ? outstanding[0].accept_edge : vedge;
+
+    // With only aligned, settled reads offered, ready is low for a write slot alone.
+    if (slot_watch && !in_vreset && ms_req_ready === 1'b0)
+      slot_edges.push_back(vedge);
 
     if (disable_check && vedge >= disable_edge_limit && (ms_req_ready === 1'b1 || rf_ready === 1'b1))
       fail("ms_req_ready or rf_ready high while CTRL.ENABLE is 0");
@@ -766,7 +791,8 @@ module swc_tb;
   endtask
 
   task automatic generator(gen_rows_t rows, gen_select_t select, int rate, int unaligned = 0,
-                           int row = 0, int wrap = 0, logic [15:0] slots = 16'hFFFF);
+                           int row = 0, int wrap = 0, logic [15:0] slots = 16'hFFFF, int bank = -1);
+    gen_bank = bank;
     gen_rows = rows;
     gen_select = select;
     gen_rate = rate;
@@ -1018,6 +1044,8 @@ module swc_tb;
     $display("FIGURE read_cycles_per_mb %0d", least);
     if (least < MIN_READ_CYCLES)
       fail($sformatf("read_cycles_per_mb %0d below %0d", least, MIN_READ_CYCLES));
+    wait_vclk(MB_CYCLES);
+    read_back_window();
   endtask
 
   // Run 2: latency without refill contention
@@ -1052,6 +1080,8 @@ module swc_tb;
     if (least < MIN_READ_CYCLES)
       fail($sformatf("row 124 gives %0d response cycles per macroblock, below %0d", least,
                      MIN_READ_CYCLES));
+    wait_vclk(MB_CYCLES);
+    read_back_window();
   endtask
 
   // Run 4: unaligned and wrapping segments
@@ -1854,6 +1884,409 @@ module swc_tb;
              response_count, held_count, fixed_count, unaligned_count, wrapped_count);
   endtask
 
+  // Buffer and valid-bit checks
+  task automatic deliver_to(int beat);
+    dma_stop_at = beat;
+    wait_beat(beat);
+  endtask
+
+  function automatic void expect_latency(int tag, bit held, string what);
+    int latency;
+    if (!tag_response.exists(tag)) begin
+      fail($sformatf("%s: no response", what));
+      return;
+    end
+    latency = int'(tag_response[tag] - tag_accept[tag]);
+    if (held && latency <= LATENCY)
+      fail($sformatf("%s: latency %0d, the read should have been held", what, latency));
+    if (!held && latency != LATENCY)
+      fail($sformatf("%s: latency %0d, expected %0d", what, latency, LATENCY));
+  endfunction
+
+  task automatic wait_first_slot(int limit, output longint slot_edge);
+    int waited;
+    waited = 0;
+    while (slot_edges.size() == 0 && waited < limit) begin
+      @(vclk_done);
+      waited++;
+    end
+    slot_edge = slot_edges.size() > 0 ? slot_edges[0] : -1;
+  endtask
+
+  // Aligned settled reads of one row in every cycle, kept off the refilled slot
+  task automatic row_stream(int y, int slot);
+    generator(GEN_CONSTANT, SELECT_SETTLED, 100, 0, y, 0, ~(16'b1 << slot));
+  endtask
+
+  // Start a check at local row l with every write buffer empty
+  task automatic quiet_at(int row, int y, int slot);
+    row_stream(y, slot);
+    deliver_to(8 * row);
+    wait_vclk(QUIET_CYCLES);
+    slot_edges.delete();
+    slot_watch = 1;
+  endtask
+
+  // Find the first local row of the given parity for a check that needs
+  // rows_needed rows, in the column being refilled or else in a new one
+  task automatic start_rows(int parity, int rows_needed, output int row, output int slot);
+    row = (dma_beat + 7) / 8;
+    if (row % 2 != parity)
+      row++;
+    if (dma_beat == 0 || row + rows_needed > 32) begin
+      if (dma_beat != 0) begin
+        dma_stop_at = -1;
+        wait_dma_done();
+      end
+      row = 2 + parity;
+      refill(1, 0, 8 * row);
+    end
+    slot = dma_slot;
+  endtask
+
+  // Beat of the nth waiting entry (from 0) of slice s, on local rows l, l+2 and so on
+  function automatic int entry_beat(int slice, int row, int entry);
+    return 8 * (row + 2 * (entry / 2)) + 2 * slice + entry % 2;
+  endfunction
+
+  // Slice s waits with WB_THRESHOLD entries for the macros that its reads use
+  // (local rows l, l+2 and so on) and every other slice with fewer. No slot
+  // may come before the last of them or the age limit of the first. Where the
+  // last arrives well before that limit, the threshold must bring the slot.
+  task automatic check_threshold(int parity, int slice);
+    int row;
+    int slot;
+    longint slot_edge;
+    longint first;
+    longint last;
+    longint earliest;
+    bit separate;
+    start_rows(parity, 2 * ((WB_THRESHOLD - 1) / 2) + 1, row, slot);
+    quiet_at(row, 4 * row + slice, slot);
+    deliver_to(entry_beat(slice, row, WB_THRESHOLD - 1) + 1);
+    wait_first_slot(4 * WB_AGE_LIMIT, slot_edge);
+    slot_watch = 0;
+    first = beat_edges[entry_beat(slice, row, 0)];
+    last = beat_edges[entry_beat(slice, row, WB_THRESHOLD - 1)];
+    if (slot_edge < 0) begin
+      fail($sformatf("no write slot with %0d entries waiting in slice %0d", WB_THRESHOLD, slice));
+      return;
+    end
+    separate = last - first + SLOT_HOLDOFF < WB_AGE_LIMIT;
+    earliest = last + 1 < first + WB_AGE_LIMIT ? last + 1 : first + WB_AGE_LIMIT;
+    $display("[%s] slice %0d, %0d entries: slot %0d cycles after the first entry's beat, %0d after the last",
+             test_name, slice, WB_THRESHOLD, slot_edge - first, slot_edge - last);
+    if (!separate)
+      $display("[%s] the last entry arrives too close to the age limit of the first for the threshold to act first",
+               test_name);
+    if (slot_edge < earliest)
+      fail($sformatf("write slot at edge %0d in slice %0d before %0d entries had arrived (edge %0d) or the first had waited %0d cycles",
+                     slot_edge, slice, WB_THRESHOLD, last, WB_AGE_LIMIT));
+    if (separate && slot_edge >= first + WB_AGE_LIMIT)
+      fail($sformatf("write slot at edge %0d, not before the age limit of the entry from edge %0d: slice %0d ignored its threshold",
+                     slot_edge, first, slice));
+    if (!separate && slot_edge > first + 1 + WB_AGE_LIMIT + AGE_SLACK)
+      fail($sformatf("write slot at edge %0d, more than %0d cycles after the age limit of the entry from edge %0d",
+                     slot_edge, AGE_SLACK, first));
+  endtask
+
+  // Slice s waits with two entries for each macro that its reads use (local
+  // rows l and l+2), and the other slices with fewer and younger ones. The
+  // first slot writes the older entry of each macro, and the two entries left
+  // in slice s ask for nothing until they reach the age limit.
+  task automatic check_order(int parity, int slice);
+    int row;
+    int slot;
+    longint slot_edge;
+    longint younger;
+    int tags[2];
+    start_rows(parity, 3, row, slot);
+    quiet_at(row, 4 * row + slice, slot);
+    deliver_to(entry_beat(slice, row, 3) + 1);
+    wait_first_slot(4 * WB_AGE_LIMIT, slot_edge);
+    if (slot_edge < 0) begin
+      slot_watch = 0;
+      fail($sformatf("no write slot with two entries waiting for each macro in slice %0d", slice));
+      return;
+    end
+    tags[0] = queue_request(4 * row, 16 * slot);
+    younger = beat_edges[entry_beat(slice, row, 2)];
+    wait_until_edge(younger + WB_AGE_LIMIT - LATENCY);
+    slot_watch = 0;
+    foreach (slot_edges[index])
+      if (slot_edges[index] > slot_edge)
+        fail($sformatf("second write slot at edge %0d, with two entries waiting since edge %0d in slice %0d",
+                       slot_edges[index], younger, slice));
+    // slices after s read local row l+1, which is written
+    tags[1] = queue_request(4 * (row + 2) + slice - 3, 16 * slot);
+    wait_tag(tags[1], 400);
+    $display("[%s] slice %0d order: local rows %0d and %0d read %0d and %0d cycles after the first slot", test_name,
+             slice, row, row + 2, tag_response.exists(tags[0]) ? tag_response[tags[0]] - slot_edge : -1,
+             tag_response.exists(tags[1]) ? tag_response[tags[1]] - slot_edge : -1);
+    expect_latency(tags[0], 0, $sformatf("local row %0d, the older entries, after the first slot", row));
+    expect_latency(tags[1], 1, $sformatf("local row %0d of slice %0d, the younger entries, before their age limit",
+                                         row + 2, slice));
+  endtask
+
+  // Slice s waits with one entry fewer than the threshold, so the age rule
+  // asks for the slot.
+  task automatic check_below(int parity, int slice);
+    int row;
+    int slot;
+    longint slot_edge;
+    longint first;
+    start_rows(parity, 2 * ((WB_THRESHOLD - 2) / 2) + 1, row, slot);
+    quiet_at(row, 4 * row + slice, slot);
+    deliver_to(entry_beat(slice, row, WB_THRESHOLD - 2) + 1);
+    wait_first_slot(4 * WB_AGE_LIMIT, slot_edge);
+    slot_watch = 0;
+    first = beat_edges[entry_beat(slice, row, 0)];
+    if (slot_edge < 0) begin
+      fail($sformatf("no write slot for %0d entries past the age limit in slice %0d", WB_THRESHOLD - 1, slice));
+      return;
+    end
+    $display("[%s] slice %0d, %0d entries: slot %0d cycles after the first entry's beat", test_name, slice,
+             WB_THRESHOLD - 1, slot_edge - first);
+    if (slot_edge < first + WB_AGE_LIMIT)
+      fail($sformatf("write slot at edge %0d with %0d entries in slice %0d, none older than %0d cycles", slot_edge,
+                     WB_THRESHOLD - 1, slice, WB_AGE_LIMIT));
+    if (slot_edge > first + 1 + WB_AGE_LIMIT + AGE_SLACK)
+      fail($sformatf("write slot at edge %0d, more than %0d cycles after the age limit of the entry from edge %0d",
+                     slot_edge, AGE_SLACK, first));
+  endtask
+
+  // Each slice waits with two entries for the macros that its reads use (local
+  // row l) and none for the others (l+1), so the age rule alone asks for a slot.
+  task automatic check_age(int parity);
+    int row;
+    int slot;
+    longint slot_edge;
+    longint first;
+    longint last;
+    int tags[2];
+    start_rows(parity, 2, row, slot);
+    quiet_at(row, 4 * row, slot);
+    deliver_to(8 * row + 16);
+    wait_first_slot(4 * WB_AGE_LIMIT, slot_edge);
+    slot_watch = 0;
+    first = beat_edges[8 * row];
+    last = beat_edges[8 * row + 7];
+    if (slot_edge < 0) begin
+      fail("no write slot for entries past the age limit");
+      return;
+    end
+    $display("[%s] age: slot %0d cycles after the first beat of local row %0d", test_name, slot_edge - first, row);
+    if (slot_edge < first + WB_AGE_LIMIT)
+      fail($sformatf("write slot at edge %0d with fewer than %0d entries, none older than %0d cycles",
+                     slot_edge, WB_THRESHOLD, WB_AGE_LIMIT));
+    if (slot_edge > last + WB_AGE_LIMIT + AGE_SLACK)
+      fail($sformatf("write slot at edge %0d, more than %0d cycles after the age limit of the entries of local row %0d",
+                     slot_edge, AGE_SLACK, row));
+
+    // check that the slot wrote every waiting entry
+    tags[0] = queue_request(4 * row, 16 * slot);
+    tags[1] = queue_request(4 * (row + 1), 16 * slot);
+    wait_tag(tags[1], 200);
+    expect_latency(tags[0], 0, $sformatf("local row %0d after its slot", row));
+    expect_latency(tags[1], 0, $sformatf("local row %0d, written without a slot", row + 1));
+  endtask
+
+  // Only local row l arrives, whose macros the stream of row l-1 leaves free.
+  // Its entries are written at once and need no slot.
+  task automatic check_free(int parity);
+    int row;
+    int slot;
+    longint last;
+    int tag;
+    start_rows(parity, 1, row, slot);
+    quiet_at(row, 4 * (row - 1), slot);
+    deliver_to(8 * (row + 1));
+    last = beat_edges[8 * row + 7];
+    wait_until_edge(last + 2 * LATENCY);
+    tag = queue_request(4 * row, 16 * slot);
+    wait_until_edge(last + 2 * WB_AGE_LIMIT);
+    slot_watch = 0;
+    $display("[%s] free macros: %0d slots after local row %0d arrived", test_name, slot_edges.size(), row);
+    if (slot_edges.size() != 0)
+      fail($sformatf("write slot at edge %0d with entries only for macros that no read uses", slot_edges[0]));
+    wait_tag(tag, 200);
+    expect_latency(tag, 0, $sformatf("local row %0d, written without a slot", row));
+  endtask
+
+  // The reads keep bank 1 busy while local row l arrives, so its right word
+  // waits alone. Both banks are then busy for rows l+2 and l+4, which puts the
+  // left word of l+4 behind three older entries. After that, slice s alone
+  // reads the row parity of those words and keeps bank 0 busy, so once a slot
+  // has written the older entries, that word waits for the age rule with no
+  // other entry left in any slice.
+  task automatic check_lone_entry(int parity, int slice);
+    int row;
+    int slot;
+    int tags[$];
+    longint last;
+    start_rows(parity, 5, row, slot);
+    generator(GEN_CONSTANT, SELECT_SETTLED, 100, 100, 4 * row, 0, ~(16'b1 << slot), 1);
+    deliver_to(8 * row);
+    wait_vclk(QUIET_CYCLES);
+    deliver_to(8 * row + 8);
+    row_stream(4 * row, slot);
+    deliver_to(8 * row + 40);
+    last = beat_edges[8 * row + 39];
+    generator(GEN_CONSTANT, SELECT_SETTLED, 100, 100, slice == 0 ? 4 * row - 3 : 4 * row + 3, 0,
+              ~(16'b1 << slot), 0);
+    wait_until_edge(last + WB_AGE_LIMIT + 2 * AGE_SLACK);
+    for (int offset = 0; offset <= 4; offset += 2)
+      tags.push_back(queue_request(4 * (row + offset), 16 * slot));
+    wait_tag(tags[2], 400);
+    $display("[%s] lone entry in slice %0d: local row %0d read %0d cycles after its last beat", test_name, slice,
+             row + 4, tag_response.exists(tags[2]) ? tag_response[tags[2]] - last : -1);
+    foreach (tags[index])
+      expect_latency(tags[index], 0, $sformatf("local row %0d of slot %0d after the age limit", row + 2 * index,
+                                               slot));
+  endtask
+
+  // One bank of one row parity stays busy while a column arrives at full
+  // rate. The last rows wait for the age rule and must be written soon after.
+  task automatic busy_bank_column(int bank, int parity);
+    int slot;
+    int tags[$];
+    slot = dma_slot;
+    $display("[%s] slot %0d under unaligned reads that keep bank %0d of row parity %0d busy", test_name, slot, bank,
+             parity);
+    generator(GEN_CONSTANT, SELECT_SETTLED, 100, 100, 4 * (8 * bank + 16 * parity + parity), 0, ~(16'b1 << slot),
+              bank);
+    refill(1);
+    wait_dma_done();
+    wait_until_edge(beat_edges[BEATS - 1] + WB_AGE_LIMIT + 2 * AGE_SLACK);
+    for (int row = 28; row < 32; row++)
+      tags.push_back(queue_request(4 * row, 16 * slot));
+    wait_tag(tags[3], 400);
+    foreach (tags[index])
+      expect_latency(tags[index], 0, $sformatf("local row %0d of slot %0d after the age limit", 28 + index, slot));
+  endtask
+
+  // Read every settled segment of the window; each read must keep the fixed latency
+  task automatic read_back_window();
+    int count;
+    int fixed_before;
+    fixed_before = fixed_count;
+    count = 0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int y = 0; y < ROWS; y += 4)
+        if (window.request_settled(y, 16 * slot, vedge, SETTLE_CYCLES)) begin
+          void'(queue_request(y, 16 * slot));
+          count++;
+        end
+    $display("[%s] reading back %0d settled segments", test_name, count);
+    if (count == 0)
+      fail("no settled segment to read back");
+    wait_requests_done();
+    if (fixed_count - fixed_before != count)
+      fail($sformatf("%0d of %0d read-back segments checked at the fixed latency", fixed_count - fixed_before,
+                     count));
+  endtask
+
+  // Run 11: write slots and write order
+  task automatic test_buffer();
+    start_up();
+    fill_window();
+    for (int parity = 0; parity < 2; parity++) begin
+      $display("[%s] entries waiting on local rows of parity %0d", test_name, parity);
+      for (int slice = 0; slice < 4; slice++)
+        check_threshold(parity, slice);
+      for (int slice = 0; slice < 4; slice++)
+        check_order(parity, slice);
+      check_below(parity, 1 + parity);
+      check_age(parity);
+      check_free(parity);
+      check_lone_entry(parity, 0);
+      check_lone_entry(parity, 3);
+    end
+    dma_stop_at = -1;
+    wait_dma_done();
+    generator_off();
+    wait_requests_done();
+
+    for (int combination = 0; combination < 4; combination++)
+      busy_bank_column(combination % 2, combination / 2);
+    generator_off();
+    wait_requests_done();
+
+    $display("[%s] full-rate refill under constant-row streams with unaligned reads", test_name);
+    refill(4);
+    for (int column = 0; column < 4; column++) begin
+      generator(GEN_CONSTANT, SELECT_SETTLED, 100, 25 * column, 33 * column + column % 2, 0, ~(16'b1 << dma_slot));
+      wait_beat(255);
+      wait_beat(0);
+    end
+    generator_off();
+    wait_dma_done();
+    wait_requests_done();
+    wait_vclk(MB_CYCLES);
+    read_back_window();
+  endtask
+
+  // Refill a column one beat at a time. Before each beat a read looks up the
+  // beat's word with every other word of the read already valid, so the read
+  // is held until that word has been written, and no longer.
+  task automatic sweep_column();
+    int slot;
+    slot = dma_slot;
+    // Words of local row 0 in slices 0 to 2 cannot be read alone, because later slices would read local row 31.
+    refill(1, 0, 6);
+    wait_beat(6);
+    for (int beat = 6; beat < BEATS; beat++) begin
+      int row;
+      int slice;
+      int y;
+      int x;
+      int tag;
+      int waited;
+      row = beat >> 3;
+      slice = (beat >> 1) & 3;
+      // slices up to this one read local row l, the later ones l-1
+      y = (4 * row + slice - 3 + ROWS) % ROWS;
+      // the left word is read with the right word of the slot before
+      x = (beat & 1) != 0 ? 16 * slot : (16 * slot + 248) % 256;
+      tag = queue_request(y, x);
+      waited = 0;
+      while (!tag_accept.exists(tag) && waited < 100) begin
+        @(vclk_done);
+        waited++;
+      end
+      if (!tag_accept.exists(tag)) begin
+        fail($sformatf("read y %0d x %0d ahead of beat %0d, slot %0d, not accepted", y, x, beat, slot));
+        finish_bench();
+      end
+      dma_stop_at = beat + 1;
+      wait_tag(tag, WRITE_BOUND + 4 * LATENCY);
+      if (!tag_response.exists(tag)) begin
+        fail($sformatf("read y %0d x %0d of the word of beat %0d, slot %0d, did not return", y, x, beat, slot));
+        finish_bench();
+      end
+      expect_latency(tag, 1, $sformatf("read y %0d x %0d ahead of beat %0d, slot %0d", y, x, beat, slot));
+      if (tag_response[tag] > beat_edges[beat] + WRITE_BOUND)
+        fail($sformatf("read y %0d x %0d returned %0d cycles after beat %0d, slot %0d, was taken", y, x,
+                       tag_response[tag] - beat_edges[beat], beat, slot));
+      if (error_count > 0)
+        finish_bench();
+    end
+  endtask
+
+  // Run 12: valid bit of every word
+  task automatic test_valid();
+    start_up();
+    $display("[%s] slot %0d refilled at full rate", test_name, dma_slot);
+    refill(1);
+    wait_dma_done();
+    for (int column = 0; column < SLOTS; column++) begin
+      $display("[%s] slot %0d refilled one beat at a time, each beat's word read before it", test_name, dma_slot);
+      sweep_column();
+    end
+    wait_vclk(MB_CYCLES);
+    read_back_window();
+  endtask
+
   // Watchdog
   initial begin
     #(WATCHDOG_NS);
@@ -1873,9 +2306,10 @@ module swc_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
-    // drive inputs from time 0
-    vrst_n = 1'b0;
-    hrst_n = 1'b0;
+    // drive inputs from time 0, with each reset falling at 1 ns, because an asynchronous reset
+    // acts on its edge and a netlist that starts from random state must see one
+    vrst_n = 1'b1;
+    hrst_n = 1'b1;
     ms_req_valid = 1'b0;
     ms_req_y = '0;
     ms_req_x = '0;
@@ -1904,6 +2338,7 @@ module swc_tb;
     gen_rate = 0;
     gen_unaligned = 0;
     gen_wrap = 0;
+    gen_bank = -1;
     gen_slots = 16'hFFFF;
     sweep_row = 0;
     next_tag = 0;
@@ -1938,6 +2373,7 @@ module swc_tb;
     mb_slot = 0;
     beat0_edge = 0;
     flush_pending = 0;
+    slot_watch = 0;
     in_vreset = 0;
     vrelease_edge = 0;
     window_check = 0;
@@ -1958,6 +2394,11 @@ module swc_tb;
 
     $display("[%s] seed %0d, vclk period %0.4f ns, hclk period %0.1f ns", test_name, seed, vclk_period,
              HCLK_PERIOD);
+
+    // assert both resets
+    #1;
+    vrst_n = 1'b0;
+    hrst_n = 1'b0;
     fork
       begin
         repeat (2) @(hclk_done);
@@ -1976,6 +2417,8 @@ module swc_tb;
       "regs": test_regs();
       "invalidate": test_invalidate();
       "random": test_random();
+      "buffer": test_buffer();
+      "valid": test_valid();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_requests_done();
