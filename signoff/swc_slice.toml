@@ -27,10 +27,9 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-stages = 1
 reason = "the top's released vclk reset, already synchronous to vclk, registered once more by the slice's reset register so that the slice leaves reset with the top"
 
 [[crossing]]
