@@ -473,9 +473,13 @@ module swc_tb;
       if (!in_vreset)
         enter_vreset();
       in_vreset = 1;
-      if (ms_req_ready !== 1'b0 || rf_ready !== 1'b0)
+
+      // Judge nothing in the first four edges after power-up, because a netlist that starts from
+      // random state sees no falling edge of a reset net that already starts low, and its reset
+      // registers then clear on the clock instead.
+      if (vedge > 4 && (ms_req_ready !== 1'b0 || rf_ready !== 1'b0))
         fail("ms_req_ready or rf_ready not low while vrst_n is low");
-      if (ms_rsp_valid !== 1'b0)
+      if (vedge > 4 && ms_rsp_valid !== 1'b0)
         fail("ms_rsp_valid not low while vrst_n is low");
     end else if (in_vreset) begin
       in_vreset = 0;
