@@ -7,6 +7,9 @@ synth = "build/swc_top/synth/synth.v"
 def = "build/swc_top/flow/results/6_final.def"
 gds = "build/swc_top/flow/results/6_final.gds"
 
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
