@@ -41,7 +41,7 @@ for { set i 0 } { $i < $count } { incr i } {
   if { $i == $count - 1 } {
     set net $spine
   } else {
-    set net [odb::dbNet_create $block vclk_trunk_$i]
+    set net [odb::dbNet_create $block vclk_trunk_${i}_out]
     $net setSigType CLOCK
   }
   [$inst findITerm X] connect $net
