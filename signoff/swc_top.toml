@@ -108,3 +108,42 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top scan chain passes from one clock to the other"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the registers answer every transfer with zero wait states and OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are word aligned and at most four bits wide, and SEQ and NONSEQ start a transfer alike"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["vrst_n"]
+modes = ["func"]
+reason = "the vclk reset pin, asserted at any time and released through the top's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["vrst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses every vclk reset synchronizer and reset register, so the tester drives every vclk reset pin from vrst_n"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.ctrl_enable", "u_ahb_regs.ctrl_first_slot", "u_cdc.flush_ack_level", "u_cdc.flush_request_level", "u_cdc.snapshot_ack", "u_cdc.snapshot_request", "u_cdc.in_reset"]
+reason = "CTRL.ENABLE and RF_SLOT as levels (RF_SLOT changes only while ENABLE is 0), both levels of the four-phase flush and snapshot handshakes, and the vclk reset state for STATUS.VRESET"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.holding_*"]
+reason = "the snapshot holding registers are loaded before the request rises and held until the acknowledgement returns, and hclk captures them when the synchronized request is seen"
