@@ -42,7 +42,7 @@
     {
       "port": "hrst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
