@@ -1469,6 +1469,18 @@ module swc_tb;
     ahb_busy = 0;
   endtask
 
+  // Move a quarter period into a cycle that drives a response, so that an
+  // asynchronous reset asserted there must clear ms_rsp_valid at once
+  task automatic wait_response_driven(int limit = 200);
+    for (int waited = 0; waited < limit; waited++) begin
+      @(vclk_done);
+      #(vclk_period / 4.0);
+      if (ms_rsp_valid === 1'b1)
+        return;
+    end
+    fail("no response driven in mid-traffic to assert vrst_n against");
+  endtask
+
   task automatic longest_ready_low(int cycles, output int longest);
     int run;
     run = 0;
@@ -1512,9 +1524,10 @@ module swc_tb;
     $display("[%s] first reset: %0d reads after it", test_name, response_count);
 
     // pulse vrst_n in mid-traffic
-    $display("[%s] vrst_n alone in mid-traffic", test_name);
+    $display("[%s] vrst_n alone in mid-traffic, asserted while a response is driven", test_name);
     background_traffic(1);
     wait_vclk(700);
+    wait_response_driven();
     fork
       begin
         pulse_vrst();
