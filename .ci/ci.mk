@@ -1,7 +1,7 @@
 # Continuous integration targets
 
 CI_OUT := $(BUILD)/ci
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-place ci-equiv ci-early ci-checks
 
