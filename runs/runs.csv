@@ -22,3 +22,4 @@ swc_top,signoff-2,6_final,-16.865,-16.865,0.064,0,0,4977070,bb4461c,top_route.rs
 swc_top,route-8,6_final,0.953,0.000,0.107,0,0,4989950,bb4461c,top_route.rst
 swc_top,signoff-4,6_final,-17.148,-17.148,0.115,0,0,4989950,bb4461c,top_route.rst
 swc_slice,signoff-full-1,6_final,0.209,0.000,0.036,0,0,1231100,0c249bf,slice_signoff_full.rst
+swc_top,signoff-full-1,6_final,0.512,0.000,0.053,0,0,8326200,c965b70,top_signoff_full.rst

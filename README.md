@@ -19,8 +19,9 @@ open items are in `signoff/pending`.
 
 The design is **not signed off**. Both levels are built from RTL to GDS by `make signoff`, and
 the sign-off command has been run whole at both levels in both modes at the slow, typical and
-fast corners. Every timing, layout, DRC and LVS check passes at the slice, and every one that
-has finished at the top. What keeps the verdict open is listed below and in `signoff/pending`.
+fast corners. Every timing, layout, DRC and LVS check passes at the slice. At the top every
+timing, layout and LVS check passes and DRC does not. What keeps the verdict open is listed
+below and in `signoff/pending`.
 
 The RTL is frozen at commit `53625d0` (`WB_ENTRIES` = 12). From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The later RTL-facing
@@ -30,11 +31,11 @@ changes are bench, constraint and configuration fixes, not RTL.
 |---|---|---|---|
 | Throughput, response cycles per 485-cycle macroblock | at least 448 | 469 at `WB_ENTRIES` 12, and 469 at 8 | bench `workload` in the top's sign-off run; `make throughput-wb8`; both at `53625d0` and later |
 | Read latency without refill contention | at most 8 `vclk` edges | 8 | bench `latency`, same runs |
-| `vclk` 118.8 MHz, setup at slow with 5% OCV, both modes | slack at least 0 | slice +0.209 ns, top (slices as views) slack check passed, flat +0.948 ns | runs/slice_signoff_full.rst; top sign-off run at `c965b70` (runs/top_signoff_full.rst); `make flat-timing` |
-| Hold at fast, both modes | slack at least 0 | slice +0.036 ns, top passed; flat -0.011 ns on `ms_req_x` port paths | same; flat miss in `signoff/pending` |
+| `vclk` 118.8 MHz, setup at slow with 5% OCV, both modes | slack at least 0 | slice +0.209 ns, top +0.512 ns (slices as views), flat +0.948 ns | runs/slice_signoff_full.rst; runs/top_signoff_full.rst at `c965b70`; `make flat-timing` |
+| Hold at fast, both modes | slack at least 0 | slice +0.036 ns, top +0.053 ns; flat -0.011 ns on `ms_req_x` port paths | same; flat miss in `signoff/pending` |
 | `hclk` 100 MHz | slack at least 0 | passed in the top's slack check | top sign-off run |
 | Static IR drop per rail | 2% slice, 1% top, 3% together | slice 0.077%; top passed its 1% | slice and top sign-off runs (ideal supplies at the pins) |
-| DRC and LVS | no marker, every pin on its net | slice DRC and LVS pass; top LVS passes | slice and top sign-off runs |
+| DRC and LVS | no marker, every pin on its net | slice DRC and LVS pass; top LVS passes, top DRC has 279 markers (NW.b1, TM2.bR) | slice and top sign-off runs |
 | Slice cells (estimate) | about 13,000 | 12,149 synthesized (10,910 logic cells) at `WB_ENTRIES` 12 | slice sign-off run |
 | Top cells (estimate) | about 11,000 | about 4,700 synthesized | runs/first_synthesis.rst; no logic is added to reach it |
 | Die outline | 1.6:1 rectangle | 3649.92 x 2281.20 um, 1.6000:1 | `make check-floorplan-top` |
@@ -43,12 +44,15 @@ changes are bench, constraint and configuration fixes, not RTL.
 | PLL keep-out empty | no cells, wires or grid | empty; placement and routing blockage on every layer | same |
 | SRAMs | no 512x64, at most 4 per slice | 4 x 256x64 per slice, 2 at top | same |
 | Scan | two chains per slice and two at top | 2 x 1,256/1,257 flops per slice, top 869 + 869 with one lockup latch; a pattern shifts through all ten | `make scan-shift-slice scan-shift-top` on the final netlists |
-| Mutants | 85% over all modules, 70% in control | top 24 of 30 and 19 of 20; slice below both bars | open, `signoff/pending` |
+| Mutants | 85% over all modules, 70% in control | top 25 of 30 and 18 of 20; slice 22 of 30 and 16 of 20 | open, `signoff/pending` |
 
 ## What is open
 
-- The benches do not catch enough mutants at either level. Tests are being added for each
-  survivor, as `signoff/pending` lists.
+- The top's DRC has 260 NW.b1 markers in the rows west of the keep-out and 19 TM2.bR markers
+  beside the south-west strap pairs, not yet traced to their cause (runs/top_signoff_full.rst).
+- The benches miss the 85% mutant bar over all modules at both levels. Most survivors sit in
+  write-buffer entries that legal traffic never fills at `WB_ENTRIES` 12, as `signoff/pending`
+  lists.
 - Flat timing across the hierarchy misses hold at the fast corner by 11 ps on three `ms_req_x`
   and `ms_req_y` port paths. The top timed alone passes. Flat timing takes the port reference from
   the mean clock arrival over every `vclk` register, slices included.
