@@ -39,8 +39,9 @@ The fixes are part of the specification. Testbench runs are named by their
      - Slices in lockstep with no join FIFO. A read of an invalid word carries
        a cleared flag, and the top drops it with all younger results and
        reissues them from an 8-entry replay buffer.
-     - ``+test=hold`` with only some slices holding. The murphi message and
-       slice pipeline models are planned.
+     - ``+test=hold`` with only some slices holding. The message model
+       (``protocol``, ``protocol-keep-younger``) and the slice pipeline model
+       (``pipeline``, ``pipeline-new-generation-tag``) in ``make model``.
    * - R3
      - Forced writes stalled each slice at its own time, and four request
        credits against a four-cycle credit loop let the stalls add up. A
@@ -50,8 +51,8 @@ The fixes are part of the specification. Testbench runs are named by their
      - Write slots granted by the top to all slices at once, in a cycle with no
        read issued. No request credits.
      - ``+test=workload`` with a constant and a sweeping row, at least 469
-       response cycles in every macroblock. The murphi message model for each
-       slot request granted is planned.
+       response cycles in every macroblock. The models' progress checks
+       (``protocol``, ``pipeline-stream``) in ``make model``.
    * - R4
      - Nine registers lay between the accepting edge and the pins, and the
        requester sampled the response at the ninth edge against a limit of 8.
@@ -69,7 +70,8 @@ The fixes are part of the specification. Testbench runs are named by their
      - scan shift simulation through every chain of both levels with 0
        mismatches (``make scan-shift-slice scan-shift-top``), recovery in the
        ``shift`` mode met in sign-off of both routed levels (signoff-4 of each).
-       The sign-off crossings check in the ``shift`` mode is planned.
+       The sign-off crossings check does not search the ``shift`` mode, which only
+       shifts scan chains, so the scan shift simulation stands in for it.
    * - R6
      - With ``hrst_n`` through a two-stage synchronizer, a write in the first
        cycle after release ended with OKAY while the registers were still in
@@ -122,7 +124,8 @@ The fixes are part of the specification. Testbench runs are named by their
      - A slice also asks for a slot when an entry has waited ``WB_AGE_LIMIT``
        cycles.
      - ``+test=row124``, ``+test=flush`` with a DMA pause and entries waiting.
-       The murphi message model for each entry written is planned.
+       The models' ``protocol-r11-no-age`` and
+       ``pipeline-r11-no-age`` fail without the age rule, in ``make model``.
    * - R12
      - A held read whose word sat in a write buffer was replayed with its
        younger reads on the same macros in each cycle, and slots came only
@@ -131,16 +134,18 @@ The fixes are part of the specification. Testbench runs are named by their
      - high
      - A held read on a buffered word raises a slot request, and slots go ahead
        of replays.
-     - ``+test=hold`` with a buffered word under a constant row. The murphi
-       message model for deadlock is planned.
+     - ``+test=hold`` with a buffered word under a constant row. The models'
+       ``protocol-r12-slot-after-replay`` and ``pipeline-r12-slot-after-replay``
+       fail with slots behind replays, in ``make model``.
    * - R13
      - A replay issued in the cycle after an unaligned request met that
        request's second access on the same bank, and returned the wrong word
        with its flag set.
      - high
      - The spacing rule holds for new and replayed issues alike.
-     - ``+test=unaligned``. The murphi slice pipeline model for one operation
-       per macro per cycle is planned.
+     - ``+test=unaligned``. The slice pipeline model's
+       ``pipeline-r13-replay-after-unaligned`` finds two reads on one macro, in
+       ``make model``.
    * - R14
      - The plan said that only a held read costs latency, but each younger read
        in flight is dropped and replayed with it, by a whole round each time.
