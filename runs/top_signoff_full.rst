@@ -44,10 +44,11 @@ Three checks failed:
   edge by the fabric but clears the registers asynchronously, and the design file now says so. An
   ``--only rtl`` run after commit ``3068368`` passed 6 of 6.
 - ``levels``: the slice's whole run was not a pass (its mutants are open).
-- ``drc``: 260 NW.b1 markers, narrow p-well strips between n-wells of different nets in the
-  rows west of the keep-out (x 1,300 to 1,480 um, y 363 to 436 um), and 19 TM2.bR markers, where
-  TopMetal2 shapes beside the strap pairs over the south-west region stand 4.14 um apart against
-  5.0 um. Neither has been traced to its cause yet.
+- ``drc``: 260 NW.b1 markers, narrow p-well strips between n-wells at x 1,302 to 1,481 um and
+  y 363 to 436 um. They lie over the upper staging SRAM (y 317.5 to 436.3 um), where the top has no
+  rows and no cells, while the same macro passes DRC inside the slice. 19 TM2.bR markers show
+  TopMetal2 shapes 4.14 um apart against 5.0 um over the south-west region. Neither has been traced
+  to its cause yet.
 
 Flat timing of the same layouts (``make flat-timing``) passes at the slow corner in both modes
 (setup +0.948 ns functional) and misses hold at the fast corner by 11 ps on ``ms_req_x`` and

@@ -35,7 +35,7 @@ changes are bench, constraint and configuration fixes, not RTL.
 | Hold at fast, both modes | slack at least 0 | slice +0.036 ns, top +0.053 ns; flat -0.011 ns on `ms_req_x` port paths | same; flat miss in `signoff/pending` |
 | `hclk` 100 MHz | slack at least 0 | passed in the top's slack check | top sign-off run |
 | Static IR drop per rail | 2% slice, 1% top, 3% together | slice 0.077%; top passed its 1% | slice and top sign-off runs (ideal supplies at the pins) |
-| DRC and LVS | no marker, every pin on its net | slice DRC and LVS pass; top LVS passes, top DRC has 279 markers (NW.b1, TM2.bR) | slice and top sign-off runs |
+| DRC and LVS | no marker, every pin on its net | slice DRC and LVS pass; top LVS passes, top DRC has 279 markers (NW.b1 over a staging SRAM, TM2.bR) | slice and top sign-off runs |
 | Slice cells (estimate) | about 13,000 | 12,149 synthesized (10,910 logic cells) at `WB_ENTRIES` 12 | slice sign-off run |
 | Top cells (estimate) | about 11,000 | about 4,700 synthesized | runs/first_synthesis.rst; no logic is added to reach it |
 | Die outline | 1.6:1 rectangle | 3649.92 x 2281.20 um, 1.6000:1 | `make check-floorplan-top` |
@@ -48,7 +48,7 @@ changes are bench, constraint and configuration fixes, not RTL.
 
 ## What is open
 
-- The top's DRC has 260 NW.b1 markers in the rows west of the keep-out and 19 TM2.bR markers
+- The top's DRC has 260 NW.b1 markers over the upper staging SRAM and 19 TM2.bR markers
   beside the south-west strap pairs, not yet traced to their cause (runs/top_signoff_full.rst).
 - The benches miss the 85% mutant bar over all modules at both levels. Most survivors sit in
   write-buffer entries that legal traffic never fills at `WB_ENTRIES` 12, as `signoff/pending`
