@@ -87,5 +87,6 @@ to the floorplan and scan targets. It took 19 minutes on this machine.
 
 `make signoff` rebuilds both levels from RTL to GDS, runs the sign-off command whole at each
 level, and then the project's own checks (scan shift, flat timing, the split of the static drop
-and the floorplan checks). `make model` checks the protocol models. `make help` lists the other
+and the floorplan checks). `make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty for each corner,
+netlist, SPEF and SDC) in `build/handoff/`. `make model` checks the protocol models. `make help` lists the other
 targets. Builds go to `build/`, which may be a link to a cache folder.
