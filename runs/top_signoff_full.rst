@@ -46,7 +46,8 @@ Three checks failed:
 - ``levels``: the slice's whole run was not a pass (its mutants are open).
 - ``drc``: 260 NW.b1 markers, narrow p-well strips between n-wells at x 1,302 to 1,481 um and
   y 363 to 436 um. They lie over the upper staging SRAM (y 317.5 to 436.3 um), where the top has no
-  rows and no cells, while the same macro passes DRC inside the slice. 19 TM2.bR markers show
+  rows, just below row 113, whose filler cells stand 2.2 um above the macro's top edge. The slice
+  keeps a 10 um halo around its macros and passes DRC with the same macro. 19 TM2.bR markers show
   TopMetal2 shapes 4.14 um apart against 5.0 um over the south-west region. Neither has been traced
   to its cause yet.
 
