@@ -1,4 +1,18 @@
 name,figure,value
+swc_slice,bench_cycles,11301
+swc_slice,bench_read_cycles_per_mb,469
+swc_slice,bench_read_latency_cycles,8
+swc_slice,bench_workload_end_ns,85614
+swc_slice,bench_workload_start_ns,36633
+swc_slice,cell_area_um2,289370
+swc_slice,core_area_um2,1.20973e+06
+swc_slice,die_area_um2,1.23112e+06
+swc_slice,hold_slack_ns,0.035765
+swc_slice,period_ns,8.4175
+swc_slice,power_mw,21.7593
+swc_slice,setup_slack_ns,0.208515
+swc_slice,synth_cells,12149
+swc_slice,wire_length_um,1.21544e+06
 swc_top,bench_cycles,11301
 swc_top,bench_read_cycles_per_mb,469
 swc_top,bench_read_latency_cycles,8
