@@ -17,7 +17,8 @@ open items are in `signoff/pending`.
 
 ## Status
 
-The design is **not signed off**. Both levels are built from RTL to GDS by `make signoff`, and
+The design is **not signed off**. Both levels are built from RTL to GDS by `make signoff` (a
+clean clone of `66b0fd2` rebuilt both levels and their hand-off views with `make final-top handoff`), and
 the sign-off command has been run whole at both levels in both modes at the slow, typical and
 fast corners. Every timing, layout, DRC and LVS check passes at the slice. At the top every
 timing, layout and LVS check passes and DRC does not. What keeps the verdict open is listed
