@@ -37,3 +37,6 @@ TOP_FLOW_TOOLS = PRE_GLOBAL_PLACE_TCL=$(abspath tools/layout/top_repairs.tcl)
 # Prove a netlist equal to the RTL: $(call prove_equal,TOP,NETLIST,STAGES,WORK_DIR,CLOCKS,BLACK_BOXES,SOURCES)
 prove_equal = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) NUM_CORES=$(THREADS) \
 	tools/equiv.sh $(1) $(2) $(3) $(4) '$(5)' '$(6)' $(7)
+
+# Version of the synthesis tool, which goes into the synthesis stamps
+synthesis_version = $(shell $(GATESYN) --version)
