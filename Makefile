@@ -77,7 +77,7 @@ $(PLATFORM_READY): $(PLATFORM_STAMP)
 synth-slice: $(SLICE_SYNTH)/synth.v
 
 $(SLICE_SYNTH)/inputs.sha: $(PLATFORM_STAMP) FORCE
-	$(call write_stamp,$(RTL_FILES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk $(PLATFORM_STAMP),swc_slice $(THREADS) $(shell $(GATESYN) --version))
+	$(call write_stamp,$(RTL_FILES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk $(PLATFORM_STAMP),swc_slice $(THREADS) $(synthesis_version))
 
 $(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha $(PLATFORM_READY)
 	@echo "synth-slice: synthesizing swc_slice from $(words $(RTL_FILES)) files"
@@ -89,7 +89,7 @@ $(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha $(PLATFORM_READY)
 synth-top: $(TOP_SYNTH)/synth.v
 
 $(TOP_SYNTH)/inputs.sha: $(PLATFORM_STAMP) FORCE
-	$(call write_stamp,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(PLATFORM_STAMP),swc_top swc_slice $(THREADS) $(shell $(GATESYN) --version))
+	$(call write_stamp,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(PLATFORM_STAMP),swc_top swc_slice $(THREADS) $(synthesis_version))
 
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha $(PLATFORM_READY)
 	@echo "synth-top: synthesizing swc_top from $(words $(RTL_FILES)) files"
