@@ -85,6 +85,13 @@ set_input_delay {*}$vclk_arrival -min 0.0 $rf_inputs
 set_output_delay {*}$vclk_arrival -max 4.2 $rf_outputs
 set_output_delay {*}$vclk_arrival -min 0.0 $rf_outputs
 
+# Repair vclk input hold in the flow 0.15 ns earlier than the budget. The reference above is the
+# top's own registers, but over the whole block the slices' registers take the mean arrival about
+# 0.1 ns earlier at the fast corner, and flat timing then missed input hold by 57 ps.
+if {$mode eq "flow"} {
+  set_input_delay {*}$vclk_arrival -min -0.15 [get_ports {ms_req_valid ms_req_y* ms_req_x* rf_valid rf_data*}]
+}
+
 # AHB-Lite interface
 # The fabric releases hrst_n on an hclk edge, so it is timed like the bus and the registers that
 # use it directly get recovery and removal checks.

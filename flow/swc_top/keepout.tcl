@@ -59,7 +59,7 @@ puts "Cut [cut_rows_across $block $x0 0 $x1 $y1] rows at the keep-out"
 # Keep rows 10 um clear of the staging macros, as the slice does around its own. With a filler row
 # 2.2 um above the upper macro, the sign-off DRC, which reads a kit macro as a black box, held the
 # narrow n-well strips along the macro's array edge without their taps, and the well spacing rule
-# between different nets (NW.b1) fired between them (runs/top_drc.rst).
+# between different nets (NW.b1) fired between them.
 set staging_halo [expr { round(10.0 * $dbu) }]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist" } {
