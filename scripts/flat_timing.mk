@@ -74,9 +74,12 @@ flat-timing-selftest: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(PLATFORM_READY
 	sed 's/^\( *\)sg13g2_inv_1 /\1sg13g2_inv_unknown /' $(FLAT_TOP_NETLIST) > $(FLAT)/selftest/unknown_cell.v
 	sed 's/set vclk_period 8.4175/set vclk_period 6.0/' $(TOP_SDC) > $(FLAT)/selftest/tight_period.sdc
 	@grep -q 'vclk_period 6.0' $(FLAT)/selftest/tight_period.sdc
+	sed 's/ \[get_ports [vh]clk\]$$//' $(TOP_SDC) > $(FLAT)/selftest/virtual_clocks.sdc
+	@test $$(grep -c '^create_clock .*get_ports' $(FLAT)/selftest/virtual_clocks.sdc) -eq 0
 	$(call flat_expect,slice_spef_cut,FAIL [0-9]+ drivers lack parasitics,FLAT_SLICE_SPEF=$(FLAT)/selftest/slice_100_nets.spef)
 	$(call flat_expect,top_spef_missing,FAIL missing input,FLAT_TOP_SPEF=$(FLAT)/selftest/missing.spef)
 	$(call flat_expect,unknown_cell,FAIL (link_design|[0-9]+ cells have no Liberty),FLAT_TOP_NETLIST=$(FLAT)/selftest/unknown_cell.v)
 	$(call flat_expect,sram_liberty_missing,FAIL [0-9]+ cells have no Liberty view,FLAT_LIBS=$(firstword $(FLAT_LIBS_slow)))
 	$(call flat_expect,tight_period,FAIL negative slack: setup,FLAT_SDC=$(FLAT)/selftest/tight_period.sdc)
+	$(call flat_expect,virtual_clocks,FAIL no clocked register pin has a clock,FLAT_SDC=$(FLAT)/selftest/virtual_clocks.sdc)
 	@echo "flat-timing-selftest: every bad input failed with its finding"

@@ -140,6 +140,59 @@ set ::SIGNOFF_MODE $mode
 run read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Measure the clock trees over both levels
+# Sign-off counts one level's registers at a time, so the insertion delay and skew of each clock are
+# measured here over every clocked pin of the flat design, the registers of each level apart from
+# the SRAMs, which are clocked early on purpose. The latest rising arrival at a pin is its insertion delay.
+set clock_report "[file rootname $summary]_clocks.txt"
+set clock_stream [open $clock_report w]
+puts $clock_stream [format "%-6s %-6s %7s %8s %8s %8s %8s" clock level sinks min mean max skew]
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set pin_clocks [lmap item [get_property $pin clocks] { get_name $item }]
+  if {![llength $pin_clocks]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  set memory [get_property [get_cells -of_objects $pin] is_memory]
+  lappend sinks [list $pin_clocks [string match u_slice* [get_full_name $pin]] $memory $arrival]
+}
+set measured 0
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  foreach level {top slices all srams} {
+    set arrivals {}
+    foreach sink $sinks {
+      lassign $sink pin_clocks in_slice memory arrival
+      if {[lsearch -exact $pin_clocks $clock_name] < 0 || $memory != ($level eq "srams")} {
+        continue
+      }
+      if {($level eq "top" && $in_slice) || ($level eq "slices" && !$in_slice)} {
+        continue
+      }
+      lappend arrivals $arrival
+    }
+    if {![llength $arrivals]} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set row [format "%-6s %-6s %7d %8.3f %8.3f %8.3f %8.3f" $clock_name $level [llength $arrivals] \
+      $low $mean $high [expr {$high - $low}]]
+    puts $clock_stream $row
+    puts "flat-timing: $session: clock $row"
+    incr measured
+  }
+}
+close $clock_stream
+if {$measured == 0} {
+  fail "no clocked register pin has a clock"
+}
+
 # Measure the whole design
 proc finite {value what} {
   if {![string is double -strict $value] || abs($value) > 1e6} {
