@@ -23,6 +23,9 @@ module swc_tb;
   localparam int HRST_MIN_CYCLES = 2;
   localparam int READY_LOW_EDGES = 3;
   localparam int READY_LAST_EDGE = 8;
+  // The specification (section Resets) states the edge at which this design
+  // takes the first request and the first beat, inside the window above.
+  localparam int FIRST_TAKE_EDGE = 7;
   localparam real HCLK_PERIOD = 10.0;
 
   // Bench limits
@@ -41,6 +44,13 @@ module swc_tb;
   localparam int WRITE_BOUND = WB_AGE_LIMIT + 4 * LATENCY;
   // Long enough for the age rule to empty every write buffer
   localparam int QUIET_CYCLES = 3 * WB_AGE_LIMIT;
+  // A held read's slot request stays up, so the slot comes within the holdoff
+  // and a spacing gap, ahead of the second reissue. Each reissue can still
+  // wait for one gap and one slot.
+  localparam int REPLAY_ROUND = 8;
+  localparam int HELD_UNALIGNED_BOUND = LATENCY + 2 * (REPLAY_ROUND + 2);
+  // Give a beat a few cycles to pass the staging into its slice's write buffer.
+  localparam int DRAIN_CYCLES = LATENCY;
   localparam real WATCHDOG_NS = 4.0e6;
 
   // Clocks
@@ -246,11 +256,14 @@ module swc_tb;
   bit          in_vreset;
   longint      vrelease_edge;
   bit          window_check;
+  bit          window_exact;
+  longint      enable_rise_edge;
   bit          req_ready_seen;
   bit          rf_ready_seen;
   int          first_req_ready_edge;
   int          first_rf_ready_edge;
   int          ready_windows;
+  int          exact_windows;
   int          vreset_count;
   bit          disable_check;
   longint      disable_edge_limit;
@@ -485,6 +498,7 @@ module swc_tb;
       in_vreset = 0;
       vrelease_edge = vedge;
       window_check = ctrl_enable;
+      window_exact = ctrl_enable && vedge - enable_rise_edge > DISABLE_EDGES;
       req_ready_seen = 0;
       rf_ready_seen = 0;
       first_req_ready_edge = 0;
@@ -508,8 +522,16 @@ module swc_tb;
           fail($sformatf("ms_req_ready %0s, rf_ready %0s by edge %0d after vrst_n release",
                          req_ready_seen ? "seen" : "never high", rf_ready_seen ? "seen" : "never high",
                          READY_LAST_EDGE));
+        if (window_exact && first_req_ready_edge != FIRST_TAKE_EDGE)
+          fail($sformatf("first request taken at edge %0d after vrst_n release, expected %0d", first_req_ready_edge,
+                         FIRST_TAKE_EDGE));
+        // A flush still pending at the release holds rf_ready low until it is done.
+        if (window_exact && !flush_pending && first_rf_ready_edge != FIRST_TAKE_EDGE)
+          fail($sformatf("first beat taken at edge %0d after vrst_n release, expected %0d", first_rf_ready_edge,
+                         FIRST_TAKE_EDGE));
         window_check = 0;
         ready_windows++;
+        exact_windows += window_exact;
       end
     end
 
@@ -614,6 +636,8 @@ module swc_tb;
     if (ahb_check && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       fail($sformatf("ahb_hreadyout %b ahb_hresp %b", ahb_hreadyout, ahb_hresp));
     if (hrst_n !== 1'b1) begin
+      if (!ctrl_enable)
+        enable_rise_edge = vedge;
       ctrl_enable = 1;
       rf_slot_reg = 0;
     end
@@ -665,8 +689,11 @@ module swc_tb;
   function automatic void apply_write(ahb_transfer_t transfer);
     if (transfer.size != 3'b010 || transfer.addr[11:5] != 0)
       return;
-    if (transfer.addr[4:0] == ADDR_CTRL[4:0])
+    if (transfer.addr[4:0] == ADDR_CTRL[4:0]) begin
+      if (transfer.data[0] && !ctrl_enable)
+        enable_rise_edge = vedge;
       ctrl_enable = transfer.data[0];
+    end
     if (transfer.addr[4:0] == ADDR_RF_SLOT[4:0])
       rf_slot_reg = transfer.data[3:0];
   endfunction
@@ -1272,6 +1299,13 @@ module swc_tb;
     wait_dma_done();
     generator_off();
     wait_requests_done();
+
+    // hold reads of buffered words behind unaligned reads
+    held_unaligned_cases();
+    generator_off();
+    dma_stop_at = -1;
+    wait_dma_done();
+    wait_requests_done();
     $display("[%s] %0d reads, %0d held", test_name, response_count, held_count);
   endtask
 
@@ -1709,8 +1743,8 @@ module swc_tb;
     wait_dma_done();
     generator_off();
     wait_requests_done();
-    $display("[%s] %0d ready windows checked, %0d vclk resets, %0d reads", test_name, ready_windows,
-             vreset_count, response_count);
+    $display("[%s] %0d ready windows checked, %0d of them for the first request at edge %0d, %0d vclk resets, %0d reads",
+             test_name, ready_windows, exact_windows, FIRST_TAKE_EDGE, vreset_count, response_count);
   endtask
 
   // Run 8: register map
@@ -1823,9 +1857,56 @@ module swc_tb;
       fail("REPLAY_COUNT did not move after a held read");
     if (slots == 0)
       fail("SLOT_COUNT did not move under a constant-row stream with refill");
+    count_lone_replays();
     pulse_vrst();
     wait_vclk(20);
     check_after_vreset(rf_slot_reg, "counters after vrst_n");
+  endtask
+
+  // A lone read waits for the words of slice 0 in local row l. Each round
+  // reissues that read alone, so REPLAY_COUNT must grow by the number of rounds
+  // that its delay shows. Holds of 8 cycles apart give an odd total.
+  task automatic count_lone_replays();
+    logic [31:0] first_count;
+    logic [31:0] count;
+    int expected;
+    int slot;
+    expected = 0;
+    read_stable(ADDR_REPLAY_COUNT, first_count);
+    slot = dma_slot;
+    refill(1, 0, 32);
+    for (int index = 0; index < 2; index++) begin
+      int row;
+      int tag;
+      int latency;
+      int tags[$];
+      row = 4 + 2 * index;
+      deliver_to(8 * row);
+      wait_vclk(QUIET_CYCLES);
+      tag = queue_request(4 * row - 3, 16 * slot);
+      tags = '{tag};
+      wait_requests_accepted(tags);
+      wait_vclk(12 + REPLAY_ROUND * index);
+      deliver_to(8 * row + 2);
+      wait_tag(tag, 200);
+      if (!tag_response.exists(tag)) begin
+        fail($sformatf("lone read of local row %0d of slot %0d did not return", row, slot));
+        return;
+      end
+      latency = int'(tag_response[tag] - tag_accept[tag]);
+      if (latency <= LATENCY)
+        fail($sformatf("lone read of a word still to come returned at latency %0d", latency));
+      expected += (latency - LATENCY) / REPLAY_ROUND;
+      wait_hclk(60);
+      read_stable(ADDR_REPLAY_COUNT, count);
+      $display("[%s] lone read held %0d cycles, REPLAY_COUNT grew by %0d, expected %0d", test_name,
+               latency - LATENCY, count - first_count, expected);
+      if (count - first_count != 32'(expected))
+        fail($sformatf("REPLAY_COUNT went from 0x%08h to 0x%08h, expected %0d reissues of a lone read",
+                       first_count, count, expected));
+    end
+    dma_stop_at = -1;
+    wait_dma_done();
   endtask
 
   // Run 9: slot invalidation bound
@@ -2304,6 +2385,87 @@ module swc_tb;
     read_back_window();
   endtask
 
+  // Slice s waits with the word of bank b in local row l while every read of
+  // the stream (y = 4l + s - 3) starts in bank b, so that bank is read in every
+  // cycle and only a slot can write the word. A read of the word is held, and
+  // its slot request must stay up through the spacing gaps of the stream. An
+  // aligned read right behind the held one moves the gaps by one cycle.
+  task automatic held_behind_unaligned(int bank, int parity, int slice, bit shifted);
+    int row;
+    int slot;
+    int y;
+    int tag;
+    int latency;
+    int stream_mark;
+    int streamed;
+    int other;
+    if (dma_beat != 0) begin
+      dma_stop_at = -1;
+      wait_dma_done();
+    end
+    row = 4 + 2 * random_below(12) + parity;
+    slot = dma_slot;
+    y = (4 * row + slice - 3 + ROWS) % ROWS;
+    $display("[%s] slot %0d, slice %0d waits for bank %0d of local row %0d under unaligned reads of row %0d%s",
+             test_name, slot, slice, bank, row, y, shifted ? ", gaps shifted" : "");
+    generator(GEN_CONSTANT, SELECT_SETTLED, 100, 100, y, 0, ~(16'b1 << slot), bank);
+    refill(1, 0, 8 * row);
+    wait_beat(8 * row);
+    wait_vclk(QUIET_CYCLES);
+
+    // deliver local row l up to slice s and read it once the entries are in
+    deliver_to(8 * row + 2 * slice + 2);
+    wait_vclk(DRAIN_CYCLES);
+    stream_mark = unaligned_count;
+    tag = queue_request(y, 16 * slot);
+    if (shifted) begin
+      other = -1;
+      for (int step = 1; step < SLOTS && other < 0; step++)
+        if (window.request_settled(y, 16 * ((slot + step) % SLOTS), vedge, SETTLE_CYCLES))
+          other = (slot + step) % SLOTS;
+      if (other < 0)
+        fail($sformatf("no settled segment on row %0d to follow the held read", y));
+      else
+        void'(queue_request(y, 16 * other));
+    end
+    wait_tag(tag, HELD_UNALIGNED_BOUND + 4 * WB_AGE_LIMIT);
+    if (!tag_response.exists(tag)) begin
+      fail($sformatf("read y %0d x %0d of a buffered word behind unaligned reads did not return", y, 16 * slot));
+      return;
+    end
+    latency = int'(tag_response[tag] - tag_accept[tag]);
+    streamed = unaligned_count - stream_mark;
+    $display("[%s] held read accepted at %0d, latency %0d, %0d unaligned reads accepted meanwhile", test_name,
+             tag_accept[tag], latency, streamed);
+    if (streamed < 2)
+      fail($sformatf("only %0d unaligned reads accepted while the read of slice %0d was held", streamed, slice));
+    if (latency <= LATENCY)
+      fail($sformatf("read of the buffered word of slice %0d returned at latency %0d, it should have been held",
+                     slice, latency));
+    if (latency > HELD_UNALIGNED_BOUND)
+      fail($sformatf("held read of slice %0d bank %0d behind unaligned reads took %0d cycles, more than %0d",
+                     slice, bank, latency, HELD_UNALIGNED_BOUND));
+  endtask
+
+  // Run 13: held read behind unaligned reads
+  task automatic test_held_unaligned();
+    start_up();
+    fill_window();
+    held_unaligned_cases();
+    generator_off();
+    dma_stop_at = -1;
+    wait_dma_done();
+    wait_requests_done();
+    wait_vclk(MB_CYCLES);
+    read_back_window();
+  endtask
+
+  // Cover each bank, row parity and gap position, and every slice
+  task automatic held_unaligned_cases();
+    for (int combination = 0; combination < 8; combination++)
+      held_behind_unaligned(combination % 2, combination / 4, (combination + combination / 4) % 4, (combination / 2) % 2);
+  endtask
+
   // Watchdog
   initial begin
     #(WATCHDOG_NS);
@@ -2394,11 +2556,14 @@ module swc_tb;
     in_vreset = 0;
     vrelease_edge = 0;
     window_check = 0;
+    window_exact = 0;
+    enable_rise_edge = -100;
     req_ready_seen = 0;
     rf_ready_seen = 0;
     first_req_ready_edge = 0;
     first_rf_ready_edge = 0;
     ready_windows = 0;
+    exact_windows = 0;
     vreset_count = 0;
     disable_check = 0;
     disable_edge_limit = 0;
@@ -2436,6 +2601,7 @@ module swc_tb;
       "random": test_random();
       "buffer": test_buffer();
       "valid": test_valid();
+      "heldunaligned": test_held_unaligned();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_requests_done();
