@@ -57,3 +57,16 @@ input_ns = [0.0, 37.75]
 output_ns = [0.0, 37.75]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+[[extra_bench]]
+top = "swc_slice_tb"
+files = ["model/swc_slice_model_pkg.sv", "tb/swc_slice_tb.sv"]
+plusargs = [
+  "+test=fill +seed=1",
+  "+test=age +seed=1",
+  "+test=held +seed=1",
+  "+test=mix +seed=1",
+  "+test=mix +seed=2",
+  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
+]
+timescale = "1ns/1ps"
