@@ -1,21 +1,35 @@
 # Sign-off of both levels, outside CI
 
 SIGNOFF_OUT := $(BUILD)/signoff
+# Give SIGNOFF_ARGS=--record after a change that moves the recorded figures, and commit runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-slice signoff-top signoff-own
 
-# Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks
+# Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks.
+# Each level's exit status is kept, so that the top and the own checks still run after a failed
+# slice run, and the target fails at the end if either level failed.
 signoff: signoff-slice signoff-top signoff-own
+	@for level in swc_slice swc_top; do \
+		status=$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null || echo missing); \
+		echo "signoff: $$level exit status $$status"; \
+		if [ "$$status" != 0 ]; then failed=1; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: a level did not pass or stay open"; exit 1; fi
 	@echo "signoff: both levels and the project's own checks ran; read the verdicts above"
 
-# The slice is signed off whole before the top, which needs its passing run
+# The slice is signed off before the top, which needs its passing DRC and LVS of the same GDS
 signoff-slice: final-slice slice-views
 	@echo "signoff: swc_slice"
-	signoff run signoff/swc_slice.toml -j $(THREADS)
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/swc_slice.status
+	signoff run signoff/swc_slice.toml -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_OUT)/swc_slice.status
 
 signoff-top: final-top signoff-slice
 	@echo "signoff: swc_top"
-	signoff run signoff/swc_top.toml -j $(THREADS)
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/swc_top.status
+	signoff run signoff/swc_top.toml -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_OUT)/swc_top.status
 
 # Checks that the sign-off command does not make
 signoff-own: scan-shift-slice scan-shift-top flat-timing check-ir check-floorplan-slice check-floorplan-top
