@@ -24,6 +24,6 @@ swc_top,signoff-4,6_final,-17.148,-17.148,0.115,0,0,4989950,bb4461c,top_route.rs
 swc_slice,signoff-full-1,6_final,0.209,0.000,0.036,0,0,1231100,0c249bf,slice_signoff_full.rst
 swc_top,signoff-full-1,6_final,0.512,0.000,0.053,0,0,8326200,c965b70,top_signoff_full.rst
 swc_top,route-9,6_final,0.460,0.000,0.070,0,0,,27a5ee0,top_drc.rst
-swc_top,drc-1,6_final,,,,0,16384,,27a5ee0,top_drc.rst
+swc_top,drc-1,6_final,,,,0,16384,,68e32ca,top_drc.rst
 swc_top,route-10,6_final,0.620,0.000,0.100,0,0,,68e32ca,top_drc.rst
 swc_top,signoff-only-1,6_final,0.715,0.000,0.096,0,,8326200,68e32ca,top_drc.rst
