@@ -134,7 +134,9 @@ The fixes are part of the specification. Testbench runs are named by their
      - high
      - A held read on a buffered word raises a slot request, and slots go ahead
        of replays.
-     - ``+test=hold`` with a buffered word under a constant row. The models'
+     - ``+test=hold`` with a buffered word under a constant row, and
+       ``+test=heldunaligned`` with the word's macro kept busy by unaligned
+       reads. The slice testbench's ``+test=held``. The models'
        ``protocol-r12-slot-after-replay`` and ``pipeline-r12-slot-after-replay``
        fail with slots behind replays, in ``make model``.
    * - R13
