@@ -27,3 +27,5 @@ swc_top,route-9,6_final,0.460,0.000,0.070,0,0,,27a5ee0,top_drc.rst
 swc_top,drc-1,6_final,,,,0,16384,,68e32ca,top_drc.rst
 swc_top,route-10,6_final,0.620,0.000,0.100,0,0,,68e32ca,top_drc.rst
 swc_top,signoff-only-1,6_final,0.715,0.000,0.096,0,,8326200,68e32ca,top_drc.rst
+swc_top,mutants-1,bench,,,,,,,0c87bbb,mutants.rst
+swc_slice,mutants-1,bench,,,,,,,1364fb3,mutants.rst
