@@ -7,7 +7,8 @@ SCAN_SIM := $(BUILD)/scan_sim
 # The shift takes seconds, so the simulator gets a single thread
 SCAN_THREADS ?= 1
 
-# Take the latest netlist of each level
+# Take the latest netlist of each level. Recipes expand these when they run, since a clean build
+# has only the placed netlist when make reads this file.
 latest_netlist = $(if $(wildcard $(1)/results/6_final.v),$(1)/results/6_final.v,$(1)/results/3_place.v)
 SCAN_SLICE_NETLIST ?= $(call latest_netlist,$(SLICE_FLOW))
 SCAN_TOP_NETLIST ?= $(call latest_netlist,$(TOP_FLOW))
@@ -19,7 +20,7 @@ SCAN_TOP_OPTIONS := --top swc_top --clock vclk --clock hclk \
 	--hold vrst_n=1 --hold hrst_n=1 --hold scan_en=1 --hold test_mode=1 --threads $(SCAN_THREADS)
 
 scan-shift-slice: $(SCAN_SLICE_NETLIST)
-	tools/scan/scan_shift.sh $(SCAN_SLICE_OPTIONS) --netlist $< --out $(SCAN_SIM)/swc_slice
+	tools/scan/scan_shift.sh $(SCAN_SLICE_OPTIONS) --netlist $(SCAN_SLICE_NETLIST) --out $(SCAN_SIM)/swc_slice
 
 # The top's netlist holds the slices as black boxes, so each instance takes the slice's netlist
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
