@@ -22,16 +22,16 @@ swc_top,bench_read_cycles_per_mb,469
 swc_top,bench_read_latency_cycles,8
 swc_top,bench_workload_end_ns,85614
 swc_top,bench_workload_start_ns,36633
-swc_top,cell_area_um2,194030
+swc_top,cell_area_um2,191207
 swc_top,core_area_um2,8.10015e+06
 swc_top,die_area_um2,8.3262e+06
 swc_top,excepted_endpoints,3654
 swc_top,exceptions,10
-swc_top,hold_slack_ns,0.052895
+swc_top,hold_slack_ns,0.096333
 swc_top,max_delays_ns,46
 swc_top,period_ns,8.4175
-swc_top,power_mw,114.715
-swc_top,setup_slack_ns,0.511523
+swc_top,power_mw,114.737
+swc_top,setup_slack_ns,0.714719
 swc_top,synth_cells,4649
 swc_top,timed_endpoints,12499
-swc_top,wire_length_um,2.40036e+06
+swc_top,wire_length_um,2.44027e+06
