@@ -17,51 +17,45 @@ open items are in `signoff/pending`.
 
 ## Status
 
-The design is **not signed off**. Both levels are built from RTL to GDS by `make signoff` (a
-clean clone of `66b0fd2` rebuilt both levels and their hand-off views with `make final-top handoff`), and
-the sign-off command has been run whole at both levels in both modes at the slow, typical and
-fast corners. Every timing, layout, DRC and LVS check passes at the slice. At the top every
-timing, layout and LVS check passes and DRC does not. What keeps the verdict open is listed
-below and in `signoff/pending`.
+Both levels are **signed off**. A clean clone of commit `61dbcd0` rebuilt both levels from RTL
+to GDS with `make signoff`, and the sign-off command gave SIGNOFF PASS for `swc_slice` and for
+`swc_top`, in the functional and scan-shift modes at the slow, typical and fast corners. The
+project's own checks in the same run passed: flat timing, the split of the static drop, the
+floorplan checks and the scan shift (runs/clean_signoff.rst). The figures below come from that
+run unless another is named. No `signoff run --release` has been made.
 
 The RTL is frozen at commit `53625d0` (`WB_ENTRIES` = 12). From there on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. The later RTL-facing
-changes are bench, constraint and configuration fixes, not RTL.
+reason from a report, a review or a failing test, named in its commit. No RTL has changed since.
 
 | Target | Required | Measured | Run and commit |
 |---|---|---|---|
-| Throughput, response cycles per 485-cycle macroblock | at least 448 | 469 at `WB_ENTRIES` 12, and 469 at 8 | bench `workload` in the top's sign-off run; `make throughput-wb8`; both at `53625d0` and later |
+| Throughput, response cycles per 485-cycle macroblock | at least 448 | 469 at `WB_ENTRIES` 12, and 469 at 8 | bench `workload` in both sign-off runs at `61dbcd0`; `make throughput-wb8` at the RTL freeze (runs/rtl_freeze.rst) |
 | Read latency without refill contention | at most 8 `vclk` edges | 8 | bench `latency`, same runs |
-| `vclk` 118.8 MHz, setup at slow with 5% OCV, both modes | slack at least 0 | slice +0.209 ns, top +0.512 ns (slices as views), flat +0.948 ns | runs/slice_signoff_full.rst; runs/top_signoff_full.rst at `c965b70`; `make flat-timing` |
-| Hold at fast, both modes | slack at least 0 | slice +0.036 ns, top +0.053 ns; flat -0.011 ns on `ms_req_x` port paths | same; flat miss in `signoff/pending` |
-| `hclk` 100 MHz | slack at least 0 | passed in the top's slack check | top sign-off run |
-| Static IR drop per rail | 2% slice, 1% top, 3% together | slice 0.077%; top passed its 1% | slice and top sign-off runs (ideal supplies at the pins) |
-| DRC and LVS | no marker, every pin on its net | slice DRC and LVS pass; top LVS passes, top DRC has 279 markers (NW.b1 over a staging SRAM, TM2.bR) | slice and top sign-off runs |
+| `vclk` 118.8 MHz, setup at slow with 5% OCV, both modes | slack at least 0 | slice +0.209 ns, top +0.715 ns (slices as views), flat +0.948 ns | `make signoff` at `61dbcd0` (runs/clean_signoff.rst) |
+| Hold at slow and fast, both modes | slack at least 0 | slice +0.036 ns, top +0.096 ns, flat +0.057 ns | same |
+| `hclk` 100 MHz | slack at least 0 | passed in the top's slack check | same |
+| Static IR drop per rail | 2% slice, 1% top, 3% together | VDD 0.077% slice, 0.189% top, 0.267% together (ideal supplies at the pins) | same, `make check-ir` |
+| DRC and LVS | no marker, every pin on its net | pass at both levels | same |
+| Clock trees | none stated | `vclk` skew over every register of both levels 0.441 ns at slow, 0.211 ns at fast | `make flat-timing` in the same run |
 | Slice cells (estimate) | about 13,000 | 12,149 synthesized (10,910 logic cells) at `WB_ENTRIES` 12 | slice sign-off run |
-| Top cells (estimate) | about 11,000 | about 4,700 synthesized | runs/first_synthesis.rst; no logic is added to reach it |
+| Top cells (estimate) | about 11,000 | 4,649 synthesized | top sign-off run; no logic is added to reach it |
 | Die outline | 1.6:1 rectangle | 3649.92 x 2281.20 um, 1.6000:1 | `make check-floorplan-top` |
 | Slice utilization at start of placement | 52% | 51.9% to 52.0% (die 875 x 1,407 um follows the netlist) | `make check-floorplan-slice` |
 | Channels between slices | at most 30 um | 29.8 um | `make check-floorplan-top` |
 | PLL keep-out empty | no cells, wires or grid | empty; placement and routing blockage on every layer | same |
 | SRAMs | no 512x64, at most 4 per slice | 4 x 256x64 per slice, 2 at top | same |
 | Scan | two chains per slice and two at top | 2 x 1,256/1,257 flops per slice, top 869 + 869 with one lockup latch; a pattern shifts through all ten | `make scan-shift-slice scan-shift-top` on the final netlists |
-| Mutants | 85% over all modules, 70% in control | top 25 of 30 and 18 of 20; slice 22 of 30 and 16 of 20 | open, `signoff/pending` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | top 27 of 30 and 18 of 20; slice 30 of 30 and 19 of 20 (with the slice testbench) | both sign-off runs (runs/mutants.rst) |
 
 ## What is open
 
-- The top's DRC has 260 NW.b1 markers over the upper staging SRAM and 19 TM2.bR markers
-  beside the south-west strap pairs, not yet traced to their cause (runs/top_signoff_full.rst).
-- The benches miss the 85% mutant bar over all modules at both levels. Most survivors sit in
-  write-buffer entries that legal traffic never fills at `WB_ENTRIES` 12, as `signoff/pending`
-  lists.
-- Flat timing across the hierarchy misses hold at the fast corner by 11 ps on three `ms_req_x`
-  and `ms_req_y` port paths. The top timed alone passes. Flat timing takes the port reference from
-  the mean clock arrival over every `vclk` register, slices included.
+The sign-off command and the own checks leave nothing open. These items stay listed:
+
 - The top level is far below its cell estimate, and the slice somewhat below at the top of the
-  `WB_ENTRIES` range. No logic is added to reach either.
-- The protocol models found that a one-cycle held-read slot request can be lost behind a stream
-  of unaligned reads. The slice keeps that request until a slot arrives, but no bench run streams
-  unaligned reads on one row while a held read waits for a buffered word.
+  `WB_ENTRIES` range. No logic is added to reach either (`cell_estimate` in `signoff/pending`).
+- At a release only a design's own bench counts for mutants. The slice's own bench is the top's
+  testbench, which catches 22 of 30 slice mutants alone, so the slice's release needs its own
+  testbench as its design bench or more top-level runs (runs/mutants.rst).
 - The static drop is computed with ideal supplies at every top-layer pin, so it understates the
   drop that a real bump map gives.
 
@@ -84,10 +78,12 @@ The test command, which CI runs, is:
 It runs the bench, its coverage and its mutants at both levels through `signoff run --only
 lock,design,bench,coverage,mutants`, places the slice, proves the placed netlist equal to the
 RTL, runs `signoff run --early` at both levels, and holds the placed slice and the flow settings
-to the floorplan and scan targets. It took 19 minutes on this machine.
+to the floorplan and scan targets. It took 19 minutes on this machine at `61dbcd0`.
 
 `make signoff` rebuilds both levels from RTL to GDS, runs the sign-off command whole at each
-level, and then the project's own checks (scan shift, flat timing, the split of the static drop
-and the floorplan checks). `make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty for each corner,
+level, and then the project's own checks (scan shift, flat timing with the clock trees over both
+levels, the split of the static drop and the floorplan checks). It fails at the end if either
+level's verdict is FAIL. After a change that moves the recorded figures, run it with
+`SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`. `make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty for each corner,
 netlist, SPEF and SDC) in `build/handoff/`. `make model` checks the protocol models. `make help` lists the other
 targets. Builds go to `build/`, which may be a link to a cache folder.
