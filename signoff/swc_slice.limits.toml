@@ -21,3 +21,8 @@ name = "vclk"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: the die that 52% utilization gives the frozen netlist, 875 x 1,407 um
+[[goal]]
+figure = "die_area_um2"
+max = 1245000

@@ -69,3 +69,8 @@ min = 448
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: four slices at 52% utilization, 30 um channels, 1.6 to 1, 3,650 x 2,281 um
+[[goal]]
+figure = "die_area_um2"
+max = 8410000
