@@ -26,36 +26,23 @@
     "sync": false
   },
   "bench": {
-    "top": "swc_tb",
+    "top": "swc_slice_tb",
     "files": [
-      "rtl/swc_sync.sv",
-      "rtl/swc_request_distributor.sv",
-      "rtl/swc_join.sv",
-      "rtl/swc_rotator.sv",
-      "rtl/swc_refill_staging.sv",
-      "rtl/swc_ahb_regs.sv",
-      "rtl/swc_cdc.sv",
-      "rtl/swc_top.sv",
-      "model/swc_model_pkg.sv",
-      "tb/swc_tb.sv"
+      "model/swc_slice_model_pkg.sv",
+      "tb/swc_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=1",
-      "+test=row124 +seed=1",
-      "+test=unaligned +seed=1",
-      "+test=hold +seed=1",
-      "+test=flush +seed=1",
+      "+test=fill +seed=1",
+      "+test=age +seed=1",
+      "+test=held +seed=1",
+      "+test=mix +seed=1",
+      "+test=mix +seed=2",
       "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=regs +seed=1",
-      "+test=invalidate +seed=1",
-      "+test=random +seed=1",
-      "+test=buffer +seed=1",
-      "+test=valid +seed=1"
+      "+test=reset +seed=2 +test_mode=1 +verilator+rand+reset+2 +verilator+seed+11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -76,3 +76,71 @@ At a release only a design's own bench counts. By ``swc_tb`` alone the slice sti
 30 (73.3%) and 16 of 20, below the bar, so the slice's release needs the slice testbench as its
 own bench or more top-level runs. With ``--seed 2`` the slice testbench alone caught 27 of 30 and
 20 of 20 before its last change, and that draw was not run again after it.
+
+The slice testbench as the slice's bench
+----------------------------------------
+
+The slice testbench is now the bench of ``designs/swc_slice.json``, and the top's testbench
+``swc_tb`` runs as an extra bench of the slice's sign-off. A release of the slice is therefore
+judged by ``swc_slice_tb`` alone. Two runs were added to it. ``workload`` drives one slice as the
+top does under a full-rate refill, with an aligned read in every cycle that has no slot and a
+column of 64 entries in each 485-cycle macroblock, and its activity gives the slice's power.
+``reset`` with ``+test_mode=1`` repeats the reset run with ``test_mode`` held at 1 and offers an
+entry together with each release of ``rst_n``, which must be taken at the next edge because the
+reset then comes straight from the pin.
+
+The figures of the design bench alone come from a copy of ``signoff/swc_slice.toml`` without the
+extra bench, as a release reads it, and the last row from the configuration as committed::
+
+    signoff run signoff/swc_slice.toml --only mutants --out DIR
+    signoff run signoff/swc_slice.toml --only mutants --seed 2 --out DIR
+    signoff run signoff/swc_slice.toml --only lock,design,bench,coverage,mutants --out DIR
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slice mutants
+     - Before the two runs
+     - After
+   * - Design bench, default draw, all modules
+     - 30 of 30
+     - 30 of 30
+   * - Design bench, default draw, control logic
+     - 19 of 20
+     - 19 of 20
+   * - Design bench, ``--seed 2``, all modules
+     - 28 of 30
+     - 29 of 30
+   * - Design bench, ``--seed 2``, control logic
+     - 20 of 20
+     - 20 of 20
+   * - Both benches, default draw
+     - not run
+     - 30 of 30 and 19 of 20, with 203 of 203 lines and 61 of 61 branches covered by the design
+       bench alone
+
+At ``--seed 2`` the test-mode run catches ``u_reset_sync.rst_n_in`` stuck at 0 at pin A1 of the
+bypass mux (``rtl/swc_reset_sync.sv:25``), which holds the slice in reset whenever ``test_mode``
+is 1. One mutant of that draw was proved equivalent and drawn again.
+
+Two survivors remain, and no legal traffic at the slice's ports reaches either of them:
+
+* ``ok_e2`` never reset (default draw, ``rtl/swc_slice.sv:189``).
+* ``word_second`` never reset (``--seed 2``, ``rtl/swc_slice.sv:227``).
+
+Both are loaded at every edge from registers that are held in reset (``read_valid`` for
+``ok_e2``, ``bank_word`` and ``bank_e3`` for ``word_second``), so the first ``vclk`` edge inside a
+reset clears them as a reset would. Every legal reset spans such an edge. In functional mode the
+slice's reset register holds the logic in reset until the first edge after ``rst_n`` rises, and
+in test mode ``rst_n`` must still be low for at least four ``vclk`` cycles. Only a reset pulse
+that falls between two edges, or one given with the clock stopped, would show them, and the
+specification allows neither.
+
+The top's own bench was also run on the second draw
+(``signoff run signoff/swc_top.toml --only mutants --seed 2``). It caught 21 of 30 and 15 of 20,
+which is below the bar of 26 over all modules. Most of its survivors are in the slices' write
+buffers (entries 9 and 10, the age counters and the ordering), which the top's traffic never
+fills. The others are ``read_x`` of slice 2 and ``holding_replay_count`` never reset,
+``fill_position == 8'hff`` stuck at 1 in the refill staging and bit 22 of ``SLOT_COUNT``. The
+top's testbench was left unchanged.

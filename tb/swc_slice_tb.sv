@@ -191,8 +191,10 @@ module swc_slice_tb;
       rule_error("slot inside the holdoff");
     if (plan.entry && credits <= 0)
       rule_error("entry without a credit");
-    if (in_reset && (plan.read || plan.slot || plan.entry || plan.invalidate || plan.flush))
+    if (in_reset && (plan.read || plan.slot || plan.invalidate || plan.flush))
       rule_error("traffic during reset");
+    if (in_reset && plan.entry && !(test_mode && plan.release_reset))
+      rule_error("entry during reset");
   endfunction
 
   function automatic void drive_idle_now();
@@ -392,9 +394,14 @@ module swc_slice_tb;
       check_idle_outputs({"right after the reset asserted ", when});
   endtask
 
-  task automatic finish_reset(int cycles);
+  // In test mode the reset comes straight from the pin, so an entry offered with the release is taken at the next edge
+  task automatic finish_reset(int cycles, bit entry_with_release = 1'b0);
     idle(cycles);
     plan.release_reset = 1'b1;
+    if (entry_with_release) begin
+      $display("reset: an entry offered with the release in test mode");
+      plan_entry(random_row(random_below(2)), random_below(GROUPS), random_data());
+    end
     tick();
     in_reset = 1'b0;
     idle(SETTLE_CYCLES);
@@ -1058,6 +1065,187 @@ module swc_slice_tb;
     mix_invalidate_sweep();
   endtask
 
+  // Sustained load of one slice under the top's full-rate refill
+  localparam int MB_CYCLES = 485;
+  localparam int SWEEP_BLOCKS = 3;
+  localparam int CONSTANT_BLOCKS = 3;
+  localparam int MIN_READ_CYCLES = 448;
+  localparam int CONSTANT_Y = 64;
+  localparam int DRAIN_LAG = 4;
+
+  typedef struct {
+    int          row;
+    int          group;
+    logic [63:0] data;
+  } pending_entry_t;
+
+  int workload_slice;
+  int sweep_y;
+
+  // Local row of this slice for row y, as the top maps it
+  function automatic int local_row(int y);
+    return ((y >> 2) + (workload_slice < y % 4 ? 1 : 0)) % ROWS;
+  endfunction
+
+  function automatic bit slot_readable(int slot, int refill_slot);
+    int wrapped = slot % SLOTS;
+    return wrapped != refill_slot && wrapped != (refill_slot + 1) % SLOTS;
+  endfunction
+
+  // Pick an aligned read that stays off the slot being refilled and the next one
+  function automatic void plan_workload_read(bit sweep, int refill_slot);
+    int y = sweep ? sweep_y : CONSTANT_Y;
+    int slot;
+    int offset;
+    do begin
+      slot = random_below(SLOTS);
+      offset = 8 * random_below(2);
+    end while (!slot_readable(slot, refill_slot) || (offset != 0 && !slot_readable(slot + 1, refill_slot)));
+    plan_read(local_row(y), 16 * slot + offset);
+    if (sweep)
+      sweep_y = (sweep_y + 1) % (4 * ROWS);
+  endfunction
+
+  function automatic int least_window(bit trace[$], int window);
+    int count = 0;
+    int least = 0;
+    foreach (trace[i]) begin
+      count += trace[i];
+      if (i >= window)
+        count -= trace[i - window];
+      if (i == window - 1 || (i >= window && count < least))
+        least = count;
+    end
+    return least;
+  endfunction
+
+  task automatic run_workload();
+    int blocks = SWEEP_BLOCKS + CONSTANT_BLOCKS;
+    int refill_slot;
+    int reads;
+    int held;
+    int slots;
+    int least;
+    bit slot_req_before;
+    bit trace[$];
+    pending_entry_t queue[$];
+    longint origin;
+    longint column_done;
+
+    calibrate();
+    workload_slice = random_below(4);
+    refill_slot = random_below(SLOTS);
+    sweep_y = 0;
+
+    // Fill the whole window before the macroblocks start
+    $display("workload: filling the window as slice %0d", workload_slice);
+    for (int slot = 0; slot < SLOTS; slot++)
+      write_slot(slot);
+    idle(4);
+
+    $display("workload: %0d macroblocks with a sweeping row, then %0d with row %0d, first column in slot %0d",
+             SWEEP_BLOCKS, CONSTANT_BLOCKS, CONSTANT_Y, refill_slot);
+    origin = edge_no + 1;
+    reads = 0;
+    held = 0;
+    slots = 0;
+    slot_req_before = 1'b0;
+    column_done = -1;
+    for (longint cycle = 0; cycle < blocks * MB_CYCLES; cycle++) begin
+      int block = int'(cycle / MB_CYCLES);
+      int offset = int'(cycle % MB_CYCLES);
+      bit sweep = block < SWEEP_BLOCKS;
+      bit request_before;
+
+      // Start a column at each macroblock, invalidating its slot first
+      if (offset == 0) begin
+        if (block > 0)
+          refill_slot = (refill_slot + 1) % SLOTS;
+        plan_invalidate(refill_slot);
+        column_done = -1;
+      end
+
+      // Queue this slice's two beats of every eight, as the drain sends them
+      if (offset >= DRAIN_LAG && offset < DRAIN_LAG + 8 * ROWS) begin
+        int beat = offset - DRAIN_LAG;
+        if (beat % 8 / 2 == workload_slice) begin
+          pending_entry_t entry;
+          entry.row = beat / 8;
+          entry.group = 2 * refill_slot + beat % 2;
+          entry.data = random_data();
+          queue.push_back(entry);
+        end
+      end
+      if (queue.size() > 0 && credits > 0) begin
+        plan_entry(queue[0].row, queue[0].group, queue[0].data);
+        void'(queue.pop_front());
+      end
+
+      // A slot request goes first, one edge later than the slice raises it, as in the top
+      if (slot_req_before && slot_allowed()) begin
+        plan_slot();
+        slots++;
+      end else begin
+        plan_workload_read(sweep, refill_slot);
+        reads++;
+      end
+      request_before = seen_slot_req;
+      tick();
+      slot_req_before = request_before;
+
+      if (edge_no >= origin + RESULT_EDGES)
+        trace.push_back(seen_ok);
+      if (column_done < 0 && offset > DRAIN_LAG + 8 * ROWS && queue.size() == 0 && model.pending_for_slot(refill_slot) == 0)
+        column_done = offset;
+
+      // Every word of the column is valid within one macroblock of its first entry
+      if (offset == MB_CYCLES - 1) begin
+        int missing = 0;
+        for (int row = 0; row < ROWS; row++)
+          for (int group = 2 * refill_slot; group < 2 * refill_slot + 2; group++)
+            if (!model.valid[row][group])
+              missing++;
+        if (column_done < 0 || missing > 0)
+          fail($sformatf("workload: column for slot %0d not written within the macroblock, %0d words missing",
+                         refill_slot, missing));
+        $display("workload: macroblock %0d done, column valid %0d cycles after its start, %0d slots so far",
+                 block, column_done, slots);
+      end
+    end
+
+    // Let the last results arrive
+    repeat (RESULT_EDGES) begin
+      tick();
+      trace.push_back(seen_ok);
+    end
+    $display("FIGURE workload_start_ns %0d", longint'((origin + RESULT_EDGES) * period_ns));
+    $display("FIGURE workload_end_ns %0d", longint'(edge_no * period_ns));
+    held = reads;
+    foreach (trace[i])
+      held -= trace[i];
+    least = least_window(trace, MB_CYCLES);
+    $display("workload: %0d reads, %0d held, %0d slots", reads, held, slots);
+    if (queue.size() > 0)
+      fail($sformatf("workload: %0d entries never got a credit", queue.size()));
+    if (held != 0)
+      fail($sformatf("workload: %0d reads held, none should be", held));
+    if (slots == 0)
+      fail("workload: no slot under a full-rate refill");
+    $display("FIGURE read_cycles_per_mb %0d", least);
+    if (least < MIN_READ_CYCLES)
+      fail($sformatf("workload: read_cycles_per_mb %0d below %0d", least, MIN_READ_CYCLES));
+
+    // Read the whole window back
+    wait_credits();
+    $display("workload: reading the window back");
+    for (int row = 0; row < ROWS; row++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        plan_read(row, 16 * slot);
+        tick();
+      end
+    end
+  endtask
+
   // Reset in mid-traffic, each time with an output away from its reset value
   task automatic run_reset();
     string targets[4] = '{"rsp_ok", "wb_free", "slot_req", "wb_empty"};
@@ -1087,7 +1275,7 @@ module swc_slice_tb;
       $display("reset: round %0d at edge %0d with %s away from its reset value, %0d entries waiting",
                round, edge_no, targets[round], model.entries.size());
       reset_now({"with ", targets[round], " set"}, 1'b1);
-      finish_reset(RESET_CYCLES + random_below(3));
+      finish_reset(RESET_CYCLES + random_below(3), test_mode);
       mix_segment();
       repeat (150)
         mix_cycle();
@@ -1109,7 +1297,7 @@ module swc_slice_tb;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0001_0000_01B3);
     repeat (4)
       void'(random_word());
-    $display("swc_slice_tb: test %s, seed %0d", test_name, seed);
+    $display("swc_slice_tb: test %s, seed %0d, test_mode %0d", test_name, seed, $test$plusargs("test_mode=1"));
 
     model = new();
     plan = idle_cycle();
@@ -1121,10 +1309,11 @@ module swc_slice_tb;
     wb_free_delay = 0;
     wb_empty_delay = 0;
 
-    // Functional mode, reset asserted before the first edge. The outputs are
-    // judged from the first edge on, because a register that starts at a
-    // random value sees no reset edge if its reset also starts low.
-    test_mode = 1'b0;
+    // Functional mode unless +test_mode=1, held for the whole run. Reset is
+    // asserted before the first edge, and the outputs are judged from the
+    // first edge on, because a register that starts at a random value sees
+    // no reset edge if its reset also starts low.
+    test_mode = $test$plusargs("test_mode=1");
     scan_en = 1'b0;
     scan_in = 2'b00;
     drive_idle_now();
@@ -1134,6 +1323,7 @@ module swc_slice_tb;
     finish_reset(RESET_CYCLES);
 
     case (test_name)
+      "workload": run_workload();
       "fill": run_fill();
       "age": run_age();
       "held": run_held();
@@ -1143,6 +1333,7 @@ module swc_slice_tb;
     endcase
     idle(8);
     $display("%s: %0d edges, %0d entries written", test_name, edge_no, model.writes_total);
+    $display("FIGURE cycles %0d", edge_no);
     finish_bench();
   end
 
