@@ -30,4 +30,4 @@ ci-early: $(SLICE_FLOW)/results/3_place.def synth-top
 	signoff run signoff/swc_top.toml -j $(THREADS) --early $(TOP_SYNTH)/synth.v
 
 # Hold the placed slice and the flow settings to the floorplan and scan targets
-ci-checks: check-selftest check-placed-slice check-floorplan-slice scan-shift-selftest scan-shift-slice check-ir-selftest
+ci-checks: check-selftest check-placed-slice check-floorplan-slice scan-shift-selftest scan-shift-slice check-ir-selftest antenna-strict-selftest
