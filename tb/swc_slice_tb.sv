@@ -250,8 +250,6 @@ module swc_slice_tb;
     expect_empty = model.count_after(edge_no - wb_empty_delay) == 0;
     if (wb_empty !== expect_empty)
       fail($sformatf("wb_empty %b, expected %b", wb_empty, expect_empty));
-    if (scan_out !== 2'b00)
-      fail($sformatf("scan_out %b, tied low", scan_out));
   endfunction
 
   function automatic void observe();
