@@ -4,7 +4,8 @@ Screech-SWC design review
 
 The plan was reviewed against the requirements alone by working concrete cases
 through it. Findings R1 to R10 came from the first plan and R11 to R14 from the
-review of its fixes. S1 and S2 came from a second reading of the fixed plan.
+review of its fixes. S1 and S2 came from a second reading of the fixed plan,
+and C1 to C7 from the closure of both levels.
 The fixes are part of the specification. Testbench runs are named by their
 ``+test`` argument, and those named here pass in the sign-off bench run at
 ``WB_ENTRIES`` = 12. Coverage marked planned does not exist yet.
@@ -170,6 +171,69 @@ The fixes are part of the specification. Testbench runs are named by their
      - ``FLUSH_BUSY`` is set in ``hclk`` by the write and cleared only by the
        acknowledgement.
      - ``+test=regs``, a ``STATUS`` read in the transfer after the write
+   * - C1
+     - The die outline was no limit of the sign-off, so a netlist that grew
+       after the RTL freeze would have grown both dies without a failing
+       check.
+     - medium
+     - The outline frozen with the RTL is a goal of each level
+       (``die_area_um2``, at most 1,245,000 um² for the slice and 8,410,000
+       um² for the top), derived in the specification, section Frozen
+       outline.
+     - ``goals`` of both levels in the clean sign-off at ``cf0ec06``
+       (1,231,125 and 8,326,198 um²)
+   * - C2
+     - At a release only a design's own bench counts for mutants. The slice's
+       own bench was the top's testbench, which caught 22 of 30 and 16 of 20
+       slice mutants, below the bars of 26 and 14.
+     - high
+     - The slice testbench is the slice's design bench, with a ``workload``
+       run for power and a ``reset`` run with ``test_mode`` at 1. The top's
+       testbench runs as an extra bench.
+     - Slice ``mutants`` by the design bench alone: 30 of 30 and 19 of 20 at
+       the default draw, 29 of 30 and 20 of 20 at ``--seed 2``
+   * - C3
+     - The top's testbench alone catches 21 of 30 top mutants at ``--seed 2``.
+       Most survivors sit in write-buffer entries 9 and 10 of the slices,
+       which the top's slot grants never let fill.
+     - low
+     - None yet. The default draw, which a release uses, gives 27 of 30.
+     - Mutants record, top at ``--seed 2``
+   * - C4
+     - The slice testbench held ``scan_out`` at 0, which is true only of the
+       RTL, so every gate-level run of the slice failed on the stitched
+       netlist, and power and static drop with it.
+     - high
+     - The check was removed from the testbench.
+     - Slice ``gatesim``, ``power`` and ``ir`` in the slice's sign-off at
+       ``e70bd36``
+   * - C5
+     - The sign-off reads a slice only through its abstract, and the kit's
+       antenna deck counts a diode that only a higher metal joins, so a long
+       top wire into a slice pin could pass both.
+     - medium
+     - The slice abstract states the antenna areas of its pins, so the
+       router repairs the top's nets against them. ``make antenna-strict``
+       runs the stricter deck on the merged top GDS.
+     - Strict antenna record: 0 markers, worst ratio 199.89, worst
+       slice-edge net 197.02
+   * - C6
+     - The planned cell counts were kept as an open miss, although
+       ``WB_ENTRIES`` stands at the top of its range and no logic may be
+       added to reach an estimate.
+     - low
+     - The specification, section Sizing and throughput, gives the built
+       counts (12,149 per slice, 4,649 at top) and the top's units.
+     - ``size`` of both levels, ``make unit-cells``
+   * - C7
+     - The worst paths by class show where a 10% faster clock (0.77 ns less)
+       fails first: the slice's write-buffer to valid-bit path (+0.564 ns)
+       and, at the top, the functional-mode budget of ``scan_in`` into a
+       scanned crossing register (+0.715 ns). SRAM reads keep +0.37 ns.
+     - low
+     - None needed at 118.8 MHz. The worst paths and the first change of
+       each class are in the record of the sign-off at ``cf0ec06``.
+     - ``make worst-paths`` on the sign-off at ``cf0ec06``
 
 The review found sound the address mapping and its wrap cases, one operation
 per macro and cycle, the die and keep-out arithmetic, the pin counts and

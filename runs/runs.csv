@@ -31,3 +31,5 @@ swc_top,mutants-1,bench,,,,,,,0c87bbb,mutants.rst
 swc_slice,mutants-1,bench,,,,,,,1364fb3,mutants.rst
 swc_slice,signoff-full-2,6_final,0.209,0.000,0.036,0,0,1231100,61dbcd0,clean_signoff.rst
 swc_top,signoff-full-2,6_final,0.715,0.000,0.096,0,0,8326200,61dbcd0,clean_signoff.rst
+swc_slice,signoff-full-3,6_final,0.209,0.000,0.036,0,0,1231100,cf0ec06,signoff_3.rst
+swc_top,signoff-full-3,6_final,0.715,0.000,0.096,0,0,8326200,cf0ec06,signoff_3.rst
