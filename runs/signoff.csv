@@ -1,9 +1,8 @@
 name,figure,value
-swc_slice,bench_cycles,11301
+swc_slice,bench_cycles,4652
 swc_slice,bench_read_cycles_per_mb,469
-swc_slice,bench_read_latency_cycles,8
-swc_slice,bench_workload_end_ns,85614
-swc_slice,bench_workload_start_ns,36633
+swc_slice,bench_workload_end_ns,34781
+swc_slice,bench_workload_start_ns,10295
 swc_slice,cell_area_um2,289370
 swc_slice,core_area_um2,1.20973e+06
 swc_slice,die_area_um2,1.23112e+06
@@ -12,7 +11,7 @@ swc_slice,exceptions,6
 swc_slice,hold_slack_ns,0.035765
 swc_slice,max_delays_ns,4
 swc_slice,period_ns,8.4175
-swc_slice,power_mw,21.7593
+swc_slice,power_mw,25.0567
 swc_slice,setup_slack_ns,0.208515
 swc_slice,synth_cells,12149
 swc_slice,timed_endpoints,15675

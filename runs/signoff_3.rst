@@ -66,5 +66,11 @@ After the fix
 -------------
 
 The slice's sign-off was run again in the same clone at ``e70bd36``
-(``signoff run signoff/swc_slice.toml -j 4 --record``). Its verdict is given in the README. The
-top was not run again in this session, and no ``signoff run --release`` was made at either level.
+(``signoff run signoff/swc_slice.toml -j 4 --record``, 15 minutes) and passed::
+
+    SIGNOFF PASS swc_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It gave the same slack (+0.209 ns setup, +0.036 ns hold), 25.1 mW from the slice testbench's
+workload run (21.8 mW came from the top's workload through one slice) and a static drop of 0.090%
+(0.077% before, from that activity), with mutants at 30 of 30 and 19 of 20. The slice's figures
+were recorded. No ``signoff run --release`` was made at either level.

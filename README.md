@@ -17,12 +17,26 @@ open items are in `signoff/pending`.
 
 ## Status
 
-Both levels are **signed off**. A clean clone of commit `61dbcd0` rebuilt both levels from RTL
-to GDS with `make signoff`, and the sign-off command gave SIGNOFF PASS for `swc_slice` and for
-`swc_top`, in the functional and scan-shift modes at the slow, typical and fast corners. The
-project's own checks in the same run passed: flat timing, the split of the static drop, the
-floorplan checks and the scan shift (runs/clean_signoff.rst). The figures below come from that
-run unless another is named. No `signoff run --release` has been made.
+**Not signed off at the current commit, and release 1.0 is not made.** The last whole sign-off
+of both levels that passed is that of a clean clone of `61dbcd0` (runs/clean_signoff.rst):
+SIGNOFF PASS for `swc_slice` and `swc_top` in both modes at three corners, with the project's own
+checks. Since then no RTL, constraint or layout script has changed, but the slice's design bench
+has (the slice testbench replaced the top's testbench), and the outline goals joined both limits
+files.
+
+A clean `make signoff` of `cf0ec06` then failed (runs/signoff_3.rst). The slice failed its
+gate-level runs, and with them power and static drop, on a testbench check that `scan_out` stays
+low, which holds only for the RTL. The top failed only its `levels` check, which needs a passing
+slice. Everything else passed at both levels, the outline goals, DRC, LVS, timing and the mutant
+bars by the slice's own bench among them. The check was removed in `e70bd36`, and the slice's
+sign-off was run again at that commit (verdict below). The top was not run again, and no
+`signoff run --release` was made at either level. The figures below come from the `61dbcd0` run
+unless another is named; the `cf0ec06` run gave the same slack, DRC and LVS figures.
+
+The slice's sign-off at `e70bd36` (a clean clone, the same build) gave **SIGNOFF PASS
+swc_slice** (29 passed): setup +0.209 ns, hold +0.036 ns, power and drop from its own
+workload run (25.1 mW, static drop 0.090%), mutants 30 of 30 and 19 of 20 by its own bench. Its
+figures are recorded in `runs/signoff.csv`.
 
 The RTL is frozen at commit `53625d0` (`WB_ENTRIES` = 12). From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. No RTL has changed since.
@@ -37,27 +51,33 @@ reason from a report, a review or a failing test, named in its commit. No RTL ha
 | Static IR drop per rail | 2% slice, 1% top, 3% together | VDD 0.077% slice, 0.189% top, 0.267% together (ideal supplies at the pins) | same, `make check-ir` |
 | DRC and LVS | no marker, every pin on its net | pass at both levels | same |
 | Clock trees | none stated | `vclk` skew over every register of both levels 0.441 ns at slow, 0.211 ns at fast | `make flat-timing` in the same run |
-| Slice cells (estimate) | about 13,000 | 12,149 synthesized (10,910 logic cells) at `WB_ENTRIES` 12 | slice sign-off run |
-| Top cells (estimate) | about 11,000 | 4,649 synthesized | top sign-off run; no logic is added to reach it |
+| Slice cells (estimate) | about 13,000 | 12,149 synthesized (10,910 logic cells) at `WB_ENTRIES` 12; the planned size is corrected to this figure | slice sign-off runs at `61dbcd0` and `cf0ec06` |
+| Top cells (estimate) | about 11,000 | 4,649 synthesized; units in the plan, section Sizing and throughput | top sign-off runs, `make unit-cells`; no logic is added to reach it |
 | Die outline | 1.6:1 rectangle | 3649.92 x 2281.20 um, 1.6000:1 | `make check-floorplan-top` |
+| Frozen outline (goals) | slice at most 1,245,000 um², top at most 8,410,000 um² | 1,231,125 um² and 8,326,198 um² | `goals` in the sign-off at `cf0ec06` (runs/signoff_3.rst) |
 | Slice utilization at start of placement | 52% | 51.9% to 52.0% (die 875 x 1,407 um follows the netlist) | `make check-floorplan-slice` |
 | Channels between slices | at most 30 um | 29.8 um | `make check-floorplan-top` |
 | PLL keep-out empty | no cells, wires or grid | empty; placement and routing blockage on every layer | same |
 | SRAMs | no 512x64, at most 4 per slice | 4 x 256x64 per slice, 2 at top | same |
 | Scan | two chains per slice and two at top | 2 x 1,256/1,257 flops per slice, top 869 + 869 with one lockup latch; a pattern shifts through all ten | `make scan-shift-slice scan-shift-top` on the final netlists |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | top 27 of 30 and 18 of 20; slice 30 of 30 and 19 of 20 (with the slice testbench) | both sign-off runs (runs/mutants.rst) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | top 27 of 30 and 18 of 20; slice by its own bench alone 30 of 30 and 19 of 20, and 29 of 30 and 20 of 20 at `--seed 2` | sign-off at `cf0ec06`; `--only mutants` runs (runs/mutants.rst) |
+| Antennas across the slice edges | ratio at most 220 in the strict deck | 0 markers, worst 199.89, worst slice-edge net 197.02 | `make antenna-strict` (runs/antenna_strict.rst) |
+| SRAM path slacks (hand-off table) | none stated | worst read +1.141 ns, worst address and write +0.959 ns | `make macro-paths` (doc/macro_paths.rst) |
 
 ## What is open
 
-The sign-off command and the own checks leave nothing open. These items stay listed:
-
-- The top level is far below its cell estimate, and the slice somewhat below at the top of the
-  `WB_ENTRIES` range. No logic is added to reach either (`cell_estimate` in `signoff/pending`).
-- At a release only a design's own bench counts for mutants. The slice's own bench is the top's
-  testbench, which catches 22 of 30 slice mutants alone, so the slice's release needs its own
-  testbench as its design bench or more top-level runs (runs/mutants.rst).
+- The top has not had a passing whole sign-off since the slice's design bench changed, and no
+  `signoff run --release` has been made at either level, so release 1.0 is not made. The next
+  step is `make signoff SIGNOFF_ARGS=--record` and then `make release` on a clean clone.
+- The top's own bench alone catches 21 of 30 top mutants at `--seed 2`, below the bar of 26
+  (the default draw, which a release uses, gives 27). Most survivors are in write-buffer entries
+  that the top's slot grants never let fill (runs/mutants.rst).
+- The top's abstract (hand-off LEF) obstructs every layer over the whole die, keep-out included,
+  so a PLL placed in the keep-out overlaps it. The abstract should leave the keep-out open.
 - The static drop is computed with ideal supplies at every top-layer pin, so it understates the
   drop that a real bump map gives.
+- The kit's extra DRC rules are left out above 10,000 cells, as the sign-off command does at a
+  release, and density was not checked.
 
 ## Tools you need
 
@@ -85,5 +105,6 @@ level, and then the project's own checks (scan shift, flat timing with the clock
 levels, the split of the static drop and the floorplan checks). It fails at the end if either
 level's verdict is FAIL. After a change that moves the recorded figures, run it with
 `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`. `make handoff` collects the hand-off views of both levels (GDS, LEF, Liberty for each corner,
-netlist, SPEF and SDC) in `build/handoff/`. `make model` checks the protocol models. `make help` lists the other
+netlist, SPEF at slow and fast, SDC of each mode and a manifest) in `build/handoff/`, and
+`make handoff-check` reads them back. `make release` runs the release bars after `make signoff`. `make model` checks the protocol models. `make help` lists the other
 targets. Builds go to `build/`, which may be a link to a cache folder.
