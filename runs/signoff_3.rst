@@ -74,3 +74,96 @@ It gave the same slack (+0.209 ns setup, +0.036 ns hold), 25.1 mW from the slice
 workload run (21.8 mW came from the top's workload through one slice) and a static drop of 0.090%
 (0.077% before, from that activity), with mutants at 30 of 30 and 19 of 20. The slice's figures
 were recorded. No ``signoff run --release`` was made at either level.
+
+Worst paths by class
+--------------------
+
+``make worst-paths`` reads the timing facts of a sign-off run and gives the worst setup and hold
+path of each class in each mode at the slow and fast corners. The slice's table comes from its
+passing run at ``e70bd36``; the top's from the run at ``61dbcd0``, since the top's reports of
+``cf0ec06`` were emptied by a later run. Both layouts are the same as those of ``cf0ec06``, whose
+worst slacks agree. Setup is given at the slow corner and hold at the fast corner, in the ``func``
+mode. The ``shift`` mode at 40 ns is limited only by the same port and reset paths (slice port
++0.209 ns, top reset recovery +2.513 ns). A clock 10% faster leaves each setup path 0.77 ns less.
+
+.. list-table:: ``swc_slice``
+   :header-rows: 1
+   :widths: 16 27 21 36
+
+   * - Class
+     - Worst setup (slow) and hold (fast), ns
+     - Limited by
+     - At 10% faster, first change
+   * - Port budget
+     - +0.209 ``wr_valid`` to ``u_write_buffer.first_older[58]``; hold +0.047 ``wr_data[33]``
+       to ``gen_entry[4].word[33]``
+     - the 2.0 ns inside the slice, and the fanout of ``wr_valid`` to twelve entries, their
+       clock gates and the age order
+     - unchanged while the budget stays 2.0 ns, and the top's side loses the 0.77 ns; register
+       ``wr_valid`` once more inside the slice if the budget shrinks
+   * - SRAM read
+     - +1.141 ``u_sram_b0_h1`` ``A_DOUT[14]`` to ``bank_word[14]``
+     - the macro's clock to output, 5.46 ns derated
+     - +0.37 ns left; nothing
+   * - SRAM address and write
+     - +0.959 ``gen_entry[6].row[0]`` to ``u_sram_b1_h0`` ``A_DIN[34]``; hold +0.036 into
+       ``u_sram_b0_h0`` ``A_DIN[56]``
+     - the 12-to-1 entry select and the wires to bank 1; SRAM input hold at fast
+     - +0.19 ns left; register the selected write word one cycle earlier
+   * - Reset
+     - recovery +3.540 ``rst_n`` to ``u_reset_sync.chain``; removal +0.372
+     - the reset register's fanout
+     - nothing
+   * - Register to register
+     - +0.564 ``gen_entry[6].group[0]`` to ``u_valid.valid_bits[246]``; hold +0.096
+     - the decode of a written word into 1,024 valid bits
+     - fails first (-0.21 ns); set the valid bit from a registered decode one edge later,
+       which the specification's refill-to-valid delay must then state
+   * - Slice to slice, crossing
+     - none in the slice, which has one clock and no slice inside it
+     -
+     -
+
+.. list-table:: ``swc_top`` (slices as timing views)
+   :header-rows: 1
+   :widths: 16 27 21 36
+
+   * - Class
+     - Worst setup (slow) and hold (fast), ns
+     - Limited by
+     - At 10% faster, first change
+   * - Port budget
+     - +0.715 ``scan_in[0]`` to ``u_cdc.flush_request_level`` (scan data input, timed in
+       ``func``), then +0.791 ``rf_valid`` to ``u_refill.slot[3]``; hold +0.146
+       ``ahb_hwdata[0]`` to ``u_ahb_regs.ctrl_enable``
+     - the east scan pin's distance to the first flop of chain 0 in the south-west, and the
+       refill valid's decode into the slot counter
+     - ``scan_in`` fails (-0.05 ns): start chain 0 on a flop beside its pin; ``rf_valid`` keeps
+       +0.02 ns, register it before the slot counter
+   * - SRAM read
+     - +1.222 staging macro 0 ``A_DOUT[60]`` to ``u_refill.wr_data[60]``
+     - the macro's clock to output
+     - +0.45 ns left; nothing
+   * - SRAM address and write
+     - +2.235 ``u_refill.drain_position[1]`` to staging macro 1 ``A_MEN``; hold +0.356
+     - the drain's address logic
+     - nothing
+   * - Slice to slice through the top
+     - +1.487 ``u_refill.wr_data[46]`` to ``u_slice3/wr_data[46]``; hold +0.368
+       ``u_slice0/rsp_data[35]`` to ``u_join.join_data[35]``
+     - the drain bus from the south-west corner to the east slice, about 3.5 mm
+     - +0.72 ns left; then a register stage on the bus for slices 2 and 3
+   * - Crossing
+     - +5.904 through the scan lockup latch of chain 0 (``hclk`` to ``vclk``); the
+       synchronized crossings are not timed as paths
+     - the half cycle of the lockup latch
+     - nothing
+   * - Reset
+     - recovery +2.174 ``hrst_n`` to ``u_cdc.snapshot_slot_count[11]``; removal +0.096
+       ``hrst_n`` to ``u_cdc.snapshot_replay_count[24]``
+     - ``hrst_n`` used directly by the AHB side, as the plan states
+     - +1.4 ns left; nothing, since removal does not change with the clock
+   * - Register to register
+     - +1.586 ``u_join.join_rotate[0]`` to ``u_rotator.ms_rsp_data[93]``; hold +0.115
+     - the rotator's crossing wires, up to five lane pitches
+     - +0.82 ns left; nothing
