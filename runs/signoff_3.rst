@@ -167,3 +167,18 @@ mode. The ``shift`` mode at 40 ns is limited only by the same port and reset pat
      - +1.586 ``u_join.join_rotate[0]`` to ``u_rotator.ms_rsp_data[93]``; hold +0.115
      - the rotator's crossing wires, up to five lane pitches
      - +0.82 ns left; nothing
+
+Hand-off views and models
+-------------------------
+
+A clean clone of ``51c5452``, with its build folder linked to the one of the runs above, ran
+``make handoff handoff-check`` (4 minutes) and ``make model`` (12 minutes). Both passed::
+
+    handoff-check: 21 passed, 0 failed
+    murphi: all 21 checks passed
+
+The read check took the slice's slow functional slack as +0.208 ns and the top's as +0.715 ns,
+as the sign-off did. ``make macro-paths`` on the slice's passing run at ``e70bd36`` wrote
+``doc/macro_paths.rst`` unchanged. The strict antenna check was not repeated on this build. Its
+record read a top GDS built from the same flow inputs, and the GDS of this build differs from it
+in bytes (sha256 ``5b885acb2aef5bf5`` against ``94b9bef04548ee92``), which was not traced further.
