@@ -29,7 +29,7 @@ swc_top,exceptions,10
 swc_top,hold_slack_ns,0.096333
 swc_top,max_delays_ns,46
 swc_top,period_ns,8.4175
-swc_top,power_mw,114.737
+swc_top,power_mw,127.927
 swc_top,setup_slack_ns,0.714719
 swc_top,synth_cells,4649
 swc_top,timed_endpoints,12499

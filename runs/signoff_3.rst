@@ -182,3 +182,15 @@ as the sign-off did. ``make macro-paths`` on the slice's passing run at ``e70bd3
 ``doc/macro_paths.rst`` unchanged. The strict antenna check was not repeated on this build. Its
 record read a top GDS built from the same flow inputs, and the GDS of this build differs from it
 in bytes (sha256 ``5b885acb2aef5bf5`` against ``94b9bef04548ee92``), which was not traced further.
+
+The top at ``e70bd36``
+----------------------
+
+The top's whole sign-off was run again in the same clone after the slice had passed
+(``signoff run signoff/swc_top.toml -j 4 --record``, 60 minutes)::
+
+    SIGNOFF PASS swc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its ``levels`` check passed on the slice's run, its goals passed (throughput 469, latency 8, die
+area 8,326,198 um²), and its figures were recorded. The project's own checks were not run again
+after these two runs.

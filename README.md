@@ -17,7 +17,9 @@ open items are in `signoff/pending`.
 
 ## Status
 
-**Not signed off at the current commit, and release 1.0 is not made.** The last whole sign-off
+**Both levels pass their sign-off at `e70bd36`, and release 1.0 is not made.** The slice and then the top were signed off in a clean clone of `e70bd36`: SIGNOFF PASS swc_slice (29 passed) and SIGNOFF PASS swc_top (30 passed, levels and the outline goals included); the own checks were not rerun after them.
+
+Before that, the last whole sign-off
 of both levels that passed is that of a clean clone of `61dbcd0` (runs/clean_signoff.rst):
 SIGNOFF PASS for `swc_slice` and `swc_top` in both modes at three corners, with the project's own
 checks. Since then no RTL, constraint or layout script has changed, but the slice's design bench
@@ -29,7 +31,7 @@ gate-level runs, and with them power and static drop, on a testbench check that 
 low, which holds only for the RTL. The top failed only its `levels` check, which needs a passing
 slice. Everything else passed at both levels, the outline goals, DRC, LVS, timing and the mutant
 bars by the slice's own bench among them. The check was removed in `e70bd36`, and the slice's
-sign-off was run again at that commit (verdict below). The top was not run again, and no
+sign-off was run again at that commit (verdict below). The top's whole sign-off was then run again at that commit and passed. No
 `signoff run --release` was made at either level. The figures below come from the `61dbcd0` run
 unless another is named; the `cf0ec06` run gave the same slack, DRC and LVS figures.
 
@@ -66,8 +68,9 @@ reason from a report, a review or a failing test, named in its commit. No RTL ha
 
 ## What is open
 
-- The top has not had a passing whole sign-off since the slice's design bench changed, and no
-  `signoff run --release` has been made at either level, so release 1.0 is not made. The next
+- No `signoff run --release` has been made at either level, and the own checks (static-drop
+  split, floorplan checks) were not rerun after the passing runs at `e70bd36`, so release 1.0 is
+  not made. The next
   step is `make signoff SIGNOFF_ARGS=--record` and then `make release` on a clean clone.
 - The top's own bench alone catches 21 of 30 top mutants at `--seed 2`, below the bar of 26
   (the default draw, which a release uses, gives 27). Most survivors are in write-buffer entries
