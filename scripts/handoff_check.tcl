@@ -35,6 +35,45 @@ proc liberty_bits {cell} {
   lsort -unique $names
 }
 
+# The top's PLL keep-out, as the specification gives it: a square of a fifth of the die height,
+# centered on the south edge and snapped outward to the 0.48 um site. No obstruction of the
+# abstract may overlap it, and every routing layer must still be obstructed outside it.
+proc keepout_clear {master width height units} {
+  set site 0.48
+  set side [expr {ceil($height / 5.0 / $site - 1e-9) * $site}]
+  set x0 [expr {floor(($width - $side) / 2.0 / $site + 1e-9) * $site}]
+  set x1 [expr {ceil(($width + $side) / 2.0 / $site - 1e-9) * $site}]
+  set y1 $side
+  set layers {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer eq "NULL" } {
+      continue
+    }
+    set bx0 [expr {double([$box xMin]) / $units}]
+    set by0 [expr {double([$box yMin]) / $units}]
+    set bx1 [expr {double([$box xMax]) / $units}]
+    set by1 [expr {double([$box yMax]) / $units}]
+    if { $bx0 < $x1 - 1e-3 && $bx1 > $x0 + 1e-3 && $by0 < $y1 - 1e-3 && $by1 > 1e-3 } {
+      error [format "obstruction on %s from (%.2f, %.2f) to (%.2f, %.2f) overlaps the keep-out x %.2f to %.2f, y 0 to %.2f" \
+        [$layer getName] $bx0 $by0 $bx1 $by1 $x0 $x1 $y1]
+    }
+    lappend layers [$layer getName]
+  }
+  set routing {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] eq "ROUTING" } {
+      lappend routing [$layer getName]
+    }
+  }
+  set bare [lmap name $routing { if { $name in $layers } continue; set name }]
+  if { [llength $bare] } {
+    error "no obstruction outside the keep-out on [join $bare {, }]"
+  }
+  return [format "keep-out x %.2f to %.2f, y 0 to %.2f clear of obstructions, %d routing layers obstructed around it" \
+    $x0 $x1 $y1 [llength $routing]]
+}
+
 set task [need CHECK_TASK]
 set folder [need CHECK_FOLDER]
 set kit_lefs [need CHECK_KIT_LEFS]
@@ -74,10 +113,14 @@ if { $task eq "views" } {
       }
       set width [expr {double([$master getWidth]) / $units}]
       set height [expr {double([$master getHeight]) / $units}]
+      set keepout ""
+      if { $level eq "swc_top" } {
+        set keepout " [keepout_clear $master $width $height $units]"
+      }
     } message] } {
       result LEF $lef 0 $message
     } else {
-      result LEF $lef 1 "macro $level, SIZE $width BY $height um, [llength $pins] signal pins"
+      result LEF $lef 1 "macro $level, SIZE $width BY $height um, [llength $pins] signal pins$keepout"
     }
 
     foreach corner $corners {

@@ -1,6 +1,7 @@
 # Abstract and timing views of a level
 
 source $::env(SCRIPTS_DIR)/util.tcl
+set ::views_script_dir [file dirname [file normalize [info script]]]
 
 # Run once for each corner, with that corner alone loaded. With several corners in one
 # session every view gets the slow corner's clock-to-output, which hides hold at the top.
@@ -66,10 +67,55 @@ report_parasitic_annotation
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1
 
+# The abstract obstructs every layer over the whole die. Cut the PLL keep-out out of each
+# layer's obstruction, so that the PLL can be placed there: nothing of the top lies in it.
+proc cut_keepout { lef design } {
+  source [file join $::views_script_dir .. flow swc_top geometry.tcl]
+  set die [list 0.000 0.000 [format %.3f $die_width] [format %.3f $die_height]]
+  set x0 [format %.3f $keepout_x0]
+  set x1 [format %.3f $keepout_x1]
+  set y1 [format %.3f $keepout_y1]
+  set in [open $lef]
+  set lines [split [read $in] "\n"]
+  close $in
+  set out {}
+  set in_obs 0
+  set cut 0
+  foreach line $lines {
+    if { [regexp {^\s*OBS\s*$} $line] } {
+      set in_obs 1
+    } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
+      set in_obs 0
+    }
+    if { $in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent a b c d] } {
+      set box [list [format %.3f $a] [format %.3f $b] [format %.3f $c] [format %.3f $d]]
+      if { $box ne $die } {
+        error "views: obstruction '$line' in $lef is not the whole die $die"
+      }
+      lappend out "${indent}RECT 0 0 $x0 $d ;"
+      lappend out "${indent}RECT $x1 0 $c $d ;"
+      lappend out "${indent}RECT $x0 $y1 $x1 $d ;"
+      incr cut
+      continue
+    }
+    lappend out $line
+  }
+  if { $cut == 0 } {
+    error "views: no obstruction in $lef to cut the keep-out from"
+  }
+  set fh [open $lef w]
+  puts -nonewline $fh [join $out "\n"]
+  close $fh
+  puts "views: keep-out x $x0 to $x1, y 0 to $y1 cut out of $cut obstructions in $lef"
+}
+
 # Write the timing model of this corner, and the abstract once
 write_timing_model -corner $view_corner -library_name ${design}_$view_corner $views/${design}_$view_corner.lib
 puts "views: wrote $views/${design}_$view_corner.lib"
 if { $view_corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   puts "views: wrote $views/$design.lef"
+  if { $design eq "swc_top" } {
+    cut_keepout $views/$design.lef $design
+  }
 }
