@@ -5,7 +5,8 @@ Screech-SWC design review
 The plan was reviewed against the requirements alone by working concrete cases
 through it. Findings R1 to R10 came from the first plan and R11 to R14 from the
 review of its fixes. S1 and S2 came from a second reading of the fixed plan,
-and C1 to C7 from the closure of both levels.
+C1 to C7 from the closure of both levels, and H1 to H4 from the hand-off
+views and notes of release 1.0.
 The fixes are part of the specification. Testbench runs are named by their
 ``+test`` argument, and those named here pass in the sign-off bench run at
 ``WB_ENTRIES`` = 12. Coverage marked planned does not exist yet.
@@ -234,6 +235,40 @@ The fixes are part of the specification. Testbench runs are named by their
      - None needed at 118.8 MHz. The worst paths and the first change of
        each class are in the record of the sign-off at ``cf0ec06``.
      - ``make worst-paths`` on the sign-off at ``cf0ec06``
+   * - H1
+     - The top's abstract obstructed every routing layer over the whole die,
+       the keep-out included, so a PLL placed in the keep-out overlapped the
+       block in an integrator's router.
+     - medium
+     - The views session cuts the keep-out out of each layer's obstruction,
+       and the read check recomputes the keep-out from the LEF size as the
+       specification states it and fails on any obstruction inside it (seen
+       failing on the earlier abstract).
+     - ``make handoff-check`` in the release record
+   * - H2
+     - The macro mapping table gave the slice's worst slack over all paths, from
+       an older run, as a lower bound of the SRAM read path.
+     - low
+     - ``make macro-paths`` times each macro's read path and its address,
+       data and control paths at the slow corner with the sign-off
+       parasitics, beside the plan's budgets, into a generated table.
+     - SRAM path slack table, regenerated in the release record
+   * - H3
+     - The integration notes said that the top's LEF and Liberty had no
+       target, and no hand-off folder held the views of both levels.
+     - medium
+     - ``make handoff`` writes GDS, LEF, Liberty at three corners (a session
+       each), netlist, SPEF at slow and fast, the SDC of both modes and a
+       manifest; ``make handoff-check`` reads each view back.
+     - ``make handoff handoff-check`` in the release record
+   * - H4
+     - The north-edge pin order, a hand-off item of the requirements, stood
+       only in the floorplan check.
+     - low
+     - ``make north-pins`` writes the table of every north-edge pin from the
+       top's final DEF, and ``make north-pins-check`` compares it with that
+       DEF.
+     - ``make north-pins-check`` in the release record
 
 The review found sound the address mapping and its wrap cases, one operation
 per macro and cycle, the die and keep-out arithmetic, the pin counts and

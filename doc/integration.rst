@@ -11,15 +11,16 @@ derived in the specification (Screech-SWC specification), section Floorplan,
 and the ports and registers are specified in the interface document
 (Screech-SWC ports and registers).
 
-Both levels gave SIGNOFF PASS in run signoff-full-2, a ``make signoff`` from a
-clean clone of commit ``61dbcd0`` (clean-checkout sign-off record). The figures
-in these notes come from that run unless another run is named. No
-``signoff run --release`` has been made. A later clean sign-off at ``cf0ec06``
-(signoff-full-3) rebuilt the same layouts, with the same slack, DRC and LVS
-results, and failed only on a testbench check of the slice that was then
-removed (run record of signoff-full-3).
+These notes describe release 1.0, commit ``8eff78a``. A clean clone of it gave
+SIGNOFF PASS at both levels in run signoff-full-4 (``make signoff``, with the
+project's own checks) and SIGNOFF PASS at both levels with the release bars in run release-1 (``make
+release``), and its hand-off views were written and read back there (release
+1.0 record). The figures in these notes come from signoff-full-4 unless another
+run is named. Its layouts are those that a clean sign-off at ``cf0ec06``
+(signoff-full-3) built from RTL in an empty build folder, since no flow input
+has changed since.
 
-.. list-table:: Sign-off figures, signoff-full-2
+.. list-table:: Sign-off figures, signoff-full-4
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -36,8 +37,8 @@ removed (run record of signoff-full-3).
      - +0.096 ns
      - +0.057 ns (fast)
    * - Power on the workload run
-     - 21.8 mW
-     - 114.7 mW, slices included
+     - 25.06 mW
+     - 127.9 mW, slices included
      -
    * - DRC markers, LVS
      - 0, pass
@@ -51,9 +52,10 @@ Hand-off views
 ``make handoff`` collects the views of both levels in ``build/handoff/``, and
 ``make handoff-check`` reads each view once: LEF and Liberty into the
 OpenROAD database and timer, the netlist with its SPEF and SDC into the timer,
-and the GDS into KLayout. On the builds of this release's layout it passed 21
-reads, and its slacks agreed with the sign-off's within 1 ps (slice +0.208 ns
-setup at slow, top +0.715 ns). It does not time the typical corner, the fast
+and the GDS into KLayout. On the release build it passed 21 of 21 reads, and
+its slacks agreed with the sign-off's within 1 ps (slice +0.208 ns setup at
+slow, top +0.715 ns). It also recomputes the PLL keep-out from the top's LEF
+size and fails if any obstruction of the abstract lies in it. It does not time the typical corner, the fast
 functional or the slow shift case. The views are flat in ``build/handoff/``
 as ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL.v``, ``LEVEL_CORNER.lib``,
 ``LEVEL_CORNER.spef`` and ``LEVEL_MODE.sdc``, with ``manifest.csv`` (size,
@@ -81,9 +83,10 @@ as the sign-off does, and leave resistance unscaled.
        TopMetal1, obstructions on Metal1 to TopMetal1 over the whole
        outline, antenna areas of every signal pin
      - signal pins on Metal4 (north and south) and Metal3 (west and east),
-       supply pins on TopMetal2, obstructions on every layer over the whole
-       die
-     - written from the routed database in the session of the slow corner
+       supply pins on TopMetal2, obstructions on every routing layer over
+       the whole die except the PLL keep-out
+     - written from the routed database in the session of the slow corner;
+       at the top the keep-out is then cut out of each layer's obstruction
    * - Liberty, slow, typ and fast
      - timing model of the routed slice, with the clock latency from the
        ``vclk`` pin to each register
@@ -146,8 +149,7 @@ Pins
 ====
 
 The pin places below were read from the top's final DEF
-(``build/swc_top/flow/results/6_final.def``), built from the same flow inputs
-as commit ``61dbcd0``. Every pin is placed at the floorplan and stays fixed.
+(``build/swc_top/flow/results/6_final.def``) of the release build. Every pin is placed at the floorplan and stays fixed.
 
 North edge
 ----------
@@ -198,7 +200,7 @@ The floorplan check (``make check-floorplan-top``) holds the lane order on the
 placed DEF. It fails unless ``ms_rsp_data`` rises from west to east, the 128
 pins of each lane lie over their own slice and the request pins lie between
 lanes 1 and 2. It passed with every other floorplan item (11 of 11) in
-signoff-full-2.
+signoff-full-4.
 
 Other edges
 -----------
@@ -287,10 +289,11 @@ corner in the ``func`` mode with 5% OCV and the sign-off parasitics:
 The budget column is the margin of the SRAM read in the specification, section
 Timing budgets. It is 8.17 ns less the slow clock-to-output of 5.29 ns (5.55 ns
 with 5% derate) and about 0.4 ns of parity select and setup. The specification
-gives no separate budget for the address and write paths. Until the per-macro
-table exists, no read path slack has been measured on its own. The slice's
-worst setup slack over all its paths (+0.209 ns in signoff-full-2) is a lower
-bound for every macro path, not a figure of the read path.
+gives no separate budget for the address and write paths, which the table holds
+to the 8.17 ns of their cycle. In the release run the worst read path has
++1.141 ns of slack, at ``u_sram_b0_h1``, and the worst input path +0.959 ns,
+into the data pins of ``u_sram_b1_h0``. ``make macro-paths`` on the slice's
+sign-off of the release run wrote the committed table unchanged.
 
 
 Clocks
@@ -343,19 +346,19 @@ because the top's tree was balanced to the latency in those views.
      - Run
    * - Slice tree, skew and insertion delay
      - 0.158 ns, 2.01 ns
-     - slice sign-off at ``WB_ENTRIES`` 12, commit ``0c249bf``
+     - slice sign-off in signoff-full-4
    * - ``vclk`` trunk delay
      - 1.04 ns
      - top routing record, ``make route-top``
    * - ``vclk`` insertion delay at every register of both levels
      - 3.455 to 3.897 ns, mean 3.560 ns
-     - ``make flat-timing`` at commit ``68e32ca``
+     - ``make flat-timing`` in signoff-full-4
    * - Mean insertion delay, top's registers and slices' registers
      - 3.722 ns and 3.534 ns
      - same
    * - ``vclk`` skew over every register of both levels
      - 0.441 ns, 0.211 ns at fast
-     - ``make flat-timing`` in signoff-full-2
+     - ``make flat-timing`` in signoff-full-4
    * - ``hclk`` tree
      - 25 buffers, 36 ps of skew
      - top routing record, ``make route-top``
@@ -479,7 +482,9 @@ No cell, wire, supply strap or pin of the block is in the keep-out. The
 lowest TopMetal2 straps of each supply net stop at its guard band. Nothing of
 the block may cross it, so you must not join the two parts of a split strap
 across it, nor route a wire to the block's pins through it. The floorplan check
-found it empty and blocked on the placed DEF in signoff-full-2.
+found it empty and blocked on the placed DEF in signoff-full-4. The top's
+hand-off abstract leaves the keep-out free of obstructions on every layer, so
+that the PLL can be placed in it.
 
 
 Power
@@ -512,10 +517,10 @@ The static drop figures rest on one assumption. The sign-off command feeds
 each level's supply net at every pin shape on its top layer as an ideal source,
 TopMetal1 for the slice and TopMetal2 for the top. A strap that your grid feeds
 at a few points only, or from its ends, will drop more than these figures say.
-They were computed at the power of the bench's workload run, and they are the
-figures of signoff-full-2 at commit ``61dbcd0``, which a release run will renew.
+They were computed at the power of each level's workload run (slice 25.06 mW,
+top 127.9 mW with the slices), in signoff-full-4 at commit ``8eff78a``.
 
-.. list-table:: Static drop, signoff-full-2
+.. list-table:: Static drop, signoff-full-4
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -524,15 +529,14 @@ figures of signoff-full-2 at commit ``61dbcd0``, which a release run will renew.
      - ``swc_top``, limit 1%
      - Together, limit 3%
    * - ``VDD``
-     - 0.077%
+     - 0.090%
      - 0.189%
-     - 0.267%
+     - 0.279%
    * - ``VSS``
-     -
-     -
-     - 0.221%
+     - 0.066%
+     - 0.164%
+     - 0.229%
 
-The record of that run gives the ``VSS`` drop only for both levels together.
 Current density was not judged.
 
 
@@ -553,8 +557,7 @@ What you must not change
 Known limits of the hand-off
 ============================
 
-* No ``signoff run --release`` has been made. The figures are those of
-  signoff-full-2.
+* The figures are those of signoff-full-4 and release-1 at ``8eff78a``.
 * The static drop leaves out the package, the bump map and your chip grid,
   because every top-layer pin shape is an ideal source.
 * DRC ran the kit's main rules at both levels and left out its extra rules,
@@ -643,7 +646,7 @@ disabled. A chain has a lockup latch wherever it changes clock.
 
 Chain ``2+2s+j`` enters slice ``s`` at ``scan_in[j]`` and leaves it at
 ``scan_out[j]``. The chains are stitched by location after the first global
-placement, so their lengths follow the layout. In signoff-full-2 each top chain
+placement, so their lengths follow the layout. In signoff-full-4 each top chain
 held 869 flops, with one lockup latch, and the slice chains held 1,256 and
 1,257 flops. The scan shift simulation passed a pattern through all ten chains
 on the final netlists with no mismatch.

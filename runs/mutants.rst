@@ -144,3 +144,25 @@ buffers (entries 9 and 10, the age counters and the ordering), which the top's t
 fills. The others are ``read_x`` of slice 2 and ``holding_replay_count`` never reset,
 ``fill_position == 8'hff`` stuck at 1 in the refill staging and bit 22 of ``SLOT_COUNT``. The
 top's testbench was left unchanged.
+
+The release draw at the top
+---------------------------
+
+The top's release run at ``8eff78a`` (release-1, ``signoff run signoff/swc_top.toml --release``)
+judged the top by its own bench alone and caught 27 of 30 and 18 of 20, the default draw above.
+Its survivors over all modules are the three named under Top. The two survivors in control logic
+had not been named before:
+
+* Survivor 106, ``u_distributor.plan_slot`` never reset (``rtl/swc_request_distributor.sv:130``).
+  The register keeps its value through a reset. A ``vrst_n`` pulse that falls in the cycle in
+  which a slot is planned therefore gives the slices one slot at the first edge after the
+  release. Every reset empties the write buffers, so the slot writes nothing, but
+  ``SLOT_COUNT``, which counts granted slots, then reads 1 after the reset where the
+  specification gives 0. Legal traffic at the top's ports reaches it: a reset during refill,
+  then a read of ``SLOT_COUNT``. The top's bench at ``8eff78a`` has no such case.
+* Survivor 95, bit 2 of ``age[i] + 1'b1`` inverted in the write buffer of slice 3
+  (``rtl/swc_write_buffer.sv:208``). An entry's age starts at 0 when it is loaded and is only
+  compared with the limit of 32. From 0 the mutated step visits 0, 5, 2, 7, 12, 9, 14, 11, 8,
+  ... and reaches 32 at the 32nd step, as the true count does, with no 32 before it, and then
+  holds. The age-limit request therefore fires at the same edge, and no port of either level
+  can show the mutant. This was found by enumerating the 32 steps, not by a formal proof.

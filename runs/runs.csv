@@ -35,3 +35,7 @@ swc_slice,signoff-full-3,6_final,0.209,0.000,0.036,0,0,1231100,cf0ec06,signoff_3
 swc_top,signoff-full-3,6_final,0.715,0.000,0.096,0,0,8326200,cf0ec06,signoff_3.rst
 swc_slice,signoff-slice-4,6_final,0.209,0.000,0.036,0,0,1231100,e70bd36,signoff_3.rst
 swc_top,signoff-top-4,6_final,0.715,0.000,0.096,0,0,8326200,e70bd36,signoff_3.rst
+swc_slice,signoff-full-4,6_final,0.209,0.000,0.036,0,0,1231100,8eff78a,release_1_0.rst
+swc_top,signoff-full-4,6_final,0.715,0.000,0.096,0,0,8326200,8eff78a,release_1_0.rst
+swc_slice,release-1,6_final,0.209,0.000,0.036,0,0,1231100,8eff78a,release_1_0.rst
+swc_top,release-1,6_final,0.715,0.000,0.096,0,0,8326200,8eff78a,release_1_0.rst
