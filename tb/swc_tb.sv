@@ -20,6 +20,8 @@ module swc_tb;
   localparam int WB_THRESHOLD = WB_ENTRIES / 2 < 2 ? 2 : WB_ENTRIES / 2;
   localparam int WB_AGE_LIMIT = 32;
   localparam int VRST_MIN_CYCLES = 4;
+  // vclk cycles of reads and refill before a reset that falls among the write slots
+  localparam int WRITE_BACK_WAIT = 300;
   localparam int HRST_MIN_CYCLES = 2;
   localparam int READY_LOW_EDGES = 3;
   localparam int READY_LAST_EDGE = 8;
@@ -1735,6 +1737,27 @@ module swc_tb;
       if (slots < slots_before)
         fail($sformatf("SLOT_COUNT fell from %0d to %0d over hrst_n", slots_before, slots));
     end
+
+    // Sweep vrst_n across the write-back of a refill. SLOT_COUNT counts the write slots granted
+    // and is cleared by vrst_n (ports and registers, section Registers), and beats taken before
+    // the reset are lost (section Where requests meet), so no slot may be counted after it.
+    $display("[%s] vrst_n at every vclk offset of a refill's write-back", test_name);
+    for (int offset = 0; offset < 24; offset++) begin
+      int slot;
+      slot = (7 * offset + 3) % SLOTS;
+      set_rf_slot(slot);
+      background_traffic(1);
+      wait_vclk(WRITE_BACK_WAIT + offset);
+      // stop the reads and the columns, so that no slot is due after the reset
+      background_traffic(0);
+      pulse_vrst();
+      wait_dma_done();
+      wait_requests_done();
+      check_after_vreset(slot, $sformatf("vrst_n at write-back offset %0d", offset));
+      refill(1);
+      wait_dma_done();
+    end
+    set_rf_slot(0);
 
     // run traffic after the sweeps
     $display("[%s] traffic after the sweeps", test_name);
