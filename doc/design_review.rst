@@ -5,7 +5,7 @@ Screech-SWC design review
 The plan was reviewed against the requirements alone by working concrete cases
 through it. Findings R1 to R10 came from the first plan and R11 to R14 from the
 review of its fixes. S1 and S2 came from a second reading of the fixed plan,
-C1 to C7 from the closure of both levels, and H1 to H4 from the hand-off
+C1 to C8 from the closure of both levels, and H1 to H4 from the hand-off
 views and notes of release 1.0.
 The fixes are part of the specification. Testbench runs are named by their
 ``+test`` argument, and those named here pass in the sign-off bench run at
@@ -235,6 +235,17 @@ The fixes are part of the specification. Testbench runs are named by their
      - None needed at 118.8 MHz. The worst paths and the first change of
        each class are in the record of the sign-off at ``cf0ec06``.
      - ``make worst-paths`` on the sign-off at ``cf0ec06``
+   * - C8
+     - A write slot that stayed planned through a ``vrst_n`` pulse would be
+       granted after the release and counted in ``SLOT_COUNT``, which the
+       specification clears with ``vrst_n``. The top's bench had no reset
+       among write slots followed by a read of the counters.
+     - low
+     - The reset run sweeps ``vrst_n`` over 24 offsets into reads with
+       refill and checks that both counters read 0 afterwards. It fails on
+       a copy of the RTL whose ``plan_slot`` holds in reset.
+     - ``+test=reset`` of the top at ``887073a``; mutants record, section
+       The release draw at the top
    * - H1
      - The top's abstract obstructed every routing layer over the whole die,
        the keep-out included, so a PLL placed in the keep-out overlapped the

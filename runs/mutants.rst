@@ -154,12 +154,22 @@ Its survivors over all modules are the three named under Top. The two survivors 
 had not been named before:
 
 * Survivor 106, ``u_distributor.plan_slot`` never reset (``rtl/swc_request_distributor.sv:130``).
-  The register keeps its value through a reset. A ``vrst_n`` pulse that falls in the cycle in
-  which a slot is planned therefore gives the slices one slot at the first edge after the
-  release. Every reset empties the write buffers, so the slot writes nothing, but
-  ``SLOT_COUNT``, which counts granted slots, then reads 1 after the reset where the
-  specification gives 0. Legal traffic at the top's ports reaches it: a reset during refill,
-  then a read of ``SLOT_COUNT``. The top's bench at ``8eff78a`` has no such case.
+  The mutant takes the reset off the register, which then loads ``next_slot`` at every edge,
+  in reset too. ``next_slot`` needs a slot request seen (``slot_req_seen``), and that register
+  is held at 0 by the reset, so the first ``vclk`` edge inside a reset clears ``plan_slot`` as
+  the reset would. Every legal ``vrst_n`` pulse spans at least four ``vclk`` cycles, so no
+  traffic at the top's ports shows it; only a reset pulse between two edges, or one with the
+  clock stopped, would.
+
+  A related defect is reachable: a ``plan_slot`` that held its value through a reset would
+  grant one slot after the release, and ``SLOT_COUNT`` would read 1 where the specification
+  gives 0. The reset run of the top's bench now sweeps ``vrst_n`` over 24 offsets into reads
+  with refill and reads the counters after each (``887073a``). On a copy of the RTL whose
+  ``plan_slot`` holds in reset it fails at offsets 5, 12 and 17 (``counters 0 and 1 after
+  vrst_n``), and it passes on the RTL. It does not catch the drawn mutant, which the
+  reasoning above shows to be unreachable: ``signoff run signoff/swc_top.toml --only
+  lock,design,bench,coverage,mutants`` at ``887073a`` still gives 27 of 30 and 18 of 20 with
+  the same five survivors.
 * Survivor 95, bit 2 of ``age[i] + 1'b1`` inverted in the write buffer of slice 3
   (``rtl/swc_write_buffer.sv:208``). An entry's age starts at 0 when it is loaded and is only
   compared with the limit of 32. From 0 the mutated step visits 0, 5, 2, 7, 12, 9, 14, 11, 8,

@@ -191,6 +191,38 @@ here). ``make antenna-strict`` on this build's GDS gave the same result: 0 marke
 ``_00461_`` from ``u_slice3`` ``rsp_data[43]``), the same 20 worst gates and ratios as that
 record.
 
+After the release: the top's reset run at ``887073a``
+-----------------------------------------------------
+
+The top's release draw had two survivors in control logic that no earlier record named
+(mutants record, section The release draw at the top). Reading them showed a reachable defect
+of the same register that the bench did not test: a write slot held through ``vrst_n`` would be
+counted in ``SLOT_COUNT`` after the release. Commit ``887073a`` adds to the top's reset run a
+sweep of ``vrst_n`` over 24 offsets into reads with refill, each followed by a read of both
+counters. It fails on a copy of the RTL whose ``plan_slot`` holds in reset and passes on the
+RTL. The drawn mutant itself, which takes the reset off and so clears the register at the first
+edge inside a reset, stays a survivor and is named as unreachable.
+
+Only the bench changed, so a clean clone of ``887073a``, with the same build folder, ran:
+
+* ``signoff run signoff/swc_top.toml --only lock,design,bench,coverage,mutants`` (10 minutes):
+  bench 16 of 16, coverage 100% and 100%, mutants 27 of 30 and 18 of 20 with the same five
+  survivors.
+* ``make signoff SIGNOFF_ARGS=--record`` (run signoff-full-5, 71 minutes)::
+
+      SIGNOFF PASS swc_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+      SIGNOFF PASS swc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+      signoff: both levels and the project's own checks ran; read the verdicts above
+
+  with the same slack, power, drop, mutant and coverage figures as signoff-full-4 and the own
+  checks passed again (flat timing +0.948 and +0.057 ns, drop ``VDD`` 0.279% together, scan
+  shift 0 mismatches, floorplan 7 of 7 and 11 of 11). ``runs/signoff.csv`` came out unchanged.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of ``887073a`` in 20 minutes.
+``signoff run --release``, ``make handoff`` and ``make model`` were not repeated at
+``887073a``. The layouts, views and constraints are those of ``8eff78a``; only the top's bench,
+which the slice also runs as an extra bench, differs.
+
 Not run
 -------
 
@@ -198,7 +230,7 @@ Not run
   release) and density, at both levels.
 * A static drop with a real bump map or the chip grid: every top-layer pin is an ideal source.
 * The top's own bench at ``--seed 2``, which caught 21 of 30 at ``e70bd36`` (below the bar of
-  26; a release judges the default draw). The bench is unchanged, so that figure stands.
+  26; a release judges the default draw). It was not run again after ``887073a``.
 
 CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of ``8eff78a`` in 20 minutes,
 beside the release run.

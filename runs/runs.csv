@@ -39,3 +39,5 @@ swc_slice,signoff-full-4,6_final,0.209,0.000,0.036,0,0,1231100,8eff78a,release_1
 swc_top,signoff-full-4,6_final,0.715,0.000,0.096,0,0,8326200,8eff78a,release_1_0.rst
 swc_slice,release-1,6_final,0.209,0.000,0.036,0,0,1231100,8eff78a,release_1_0.rst
 swc_top,release-1,6_final,0.715,0.000,0.096,0,0,8326200,8eff78a,release_1_0.rst
+swc_slice,signoff-full-5,6_final,0.209,0.000,0.036,0,0,1231100,887073a,release_1_0.rst
+swc_top,signoff-full-5,6_final,0.715,0.000,0.096,0,0,8326200,887073a,release_1_0.rst

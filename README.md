@@ -24,6 +24,12 @@ handoff handoff-check` read all 21 hand-off files and `make model` passed its 21
 checks. The record is `runs/release_1_0.rst`; the figures below come from it unless another run
 is named. `runs/signoff.csv` holds the recorded figures of both levels.
 
+After the release, commit `887073a` added one case to the top's reset run (a `vrst_n` sweep
+among write slots, then a read of `SLOT_COUNT`). Only the bench changed, and a clean clone of
+`887073a` gave SIGNOFF PASS at both levels in `make signoff` again, with the own checks and
+unchanged figures (run signoff-full-5). No release run, hand-off or model run was repeated there;
+the layouts and views are those of release 1.0.
+
 The picture above is the routed top of that build, drawn by `make pictures`.
 
 The RTL is frozen at commit `53625d0` (`WB_ENTRIES` = 12). From there on an RTL change needs a
@@ -63,9 +69,11 @@ empty.
 
 Open, and known limits:
 
-- The top's own bench alone catches 21 of 30 top mutants at `--seed 2` (run at `e70bd36`),
-  below the bar of 26; the default draw, which a release uses, gives 27. Most survivors are in
-  write-buffer entries that the top's slot grants never let fill (runs/mutants.rst).
+- The top's own bench alone catches 21 of 30 top mutants at `--seed 2` (run at `e70bd36`, not
+  repeated since), below the bar of 26; the default draw, which a release uses, gives 27. Most
+  survivors are in write-buffer entries that the top's slot grants never let fill. The five
+  survivors of the release draw are named in runs/mutants.rst as unreachable or equivalent, by
+  reasoning and enumeration, not by proof.
 - The static drop is computed with ideal supplies at every top-layer pin, so it understates the
   drop that a real bump map gives.
 - The kit's extra DRC rules are left out above 10,000 cells, as the sign-off command does at a
@@ -92,7 +100,7 @@ The test command, which CI runs, is:
 It runs the bench, its coverage and its mutants at both levels through `signoff run --only
 lock,design,bench,coverage,mutants`, places the slice, proves the placed netlist equal to the
 RTL, runs `signoff run --early` at both levels, and holds the placed slice and the flow settings
-to the floorplan and scan targets. CI (`.ci/run`, empty `HOME`) passed on a clean clone of `8eff78a` in 20 minutes.
+to the floorplan and scan targets. CI (`.ci/run`, empty `HOME`) passed on clean clones of `8eff78a` and `887073a` in 20 minutes each.
 
 `make signoff` rebuilds both levels from RTL to GDS, runs the sign-off command whole at each
 level, and then the project's own checks (scan shift, flat timing with the clock trees over both
