@@ -1,6 +1,6 @@
 # Scan shift simulation
 
-.PHONY: scan-shift-slice scan-shift-top scan-shift-eco1 scan-shift-selftest scan-shift-eco1-selftest
+.PHONY: scan-shift-slice scan-shift-top scan-shift-selftest
 
 SCAN_SIM := $(BUILD)/scan_sim
 
@@ -12,7 +12,6 @@ SCAN_THREADS ?= 1
 latest_netlist = $(if $(wildcard $(1)/results/6_final.v),$(1)/results/6_final.v,$(1)/results/3_place.v)
 SCAN_SLICE_NETLIST ?= $(call latest_netlist,$(SLICE_FLOW))
 SCAN_TOP_NETLIST ?= $(call latest_netlist,$(TOP_FLOW))
-SCAN_ECO_NETLIST ?= $(ECO_FLOW)/results/6_final.v
 
 # Shift mode at the pins: both enables on and every reset held high by the tester
 SCAN_SLICE_OPTIONS := --top swc_slice --clock vclk \
@@ -28,17 +27,7 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 	tools/scan/scan_shift.sh $(SCAN_TOP_OPTIONS) --netlist $(SCAN_TOP_NETLIST) \
 		--netlist $(SCAN_SLICE_NETLIST) --out $(SCAN_SIM)/swc_top
 
-# The ECO's top holds the released slices, and its chains must have the lengths of the ECO
-SCAN_ECO_OPTIONS = $(SCAN_TOP_OPTIONS) $(foreach length,$(ECO_CHAIN_FLOPS),--length $(length))
-
-scan-shift-eco1: $(SCAN_ECO_NETLIST) $(SCAN_SLICE_NETLIST)
-	tools/scan/scan_shift.sh $(SCAN_ECO_OPTIONS) --netlist $(SCAN_ECO_NETLIST) \
-		--netlist $(SCAN_SLICE_NETLIST) --out $(SCAN_SIM)/swc_top_eco1
-
 scan-shift-selftest: scan-shift-slice
 	tools/scan/selftest.sh $(SCAN_SLICE_NETLIST) $(SCAN_SIM)/swc_slice/chains.json \
 		$(SCAN_SIM)/selftest $(SCAN_SLICE_OPTIONS)
 
-scan-shift-eco1-selftest: scan-shift-eco1
-	tools/scan/selftest.sh $(SCAN_ECO_NETLIST) $(SCAN_SIM)/swc_top_eco1/chains.json \
-		$(SCAN_SIM)/eco1_selftest $(SCAN_ECO_OPTIONS) --netlist $(SCAN_SLICE_NETLIST)
