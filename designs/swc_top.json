@@ -62,11 +62,11 @@
       "+test=hold +seed=1",
       "+test=flush +seed=1",
       "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=regs +seed=1",
       "+test=invalidate +seed=1",
       "+test=random +seed=1",
       "+test=buffer +seed=1",
-      "+test=valid +seed=1"
+      "+test=valid +seed=1",
+      "+test=eco +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

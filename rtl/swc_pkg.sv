@@ -15,6 +15,6 @@ package swc_pkg;
   localparam int INV_DELAY = 4;
 
   // identification register
-  localparam logic [31:0] ID_VALUE = 32'h5357_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5357_4302;
 
 endpackage

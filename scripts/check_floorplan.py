@@ -27,6 +27,10 @@ GRID_LAYERS = {"slice": ["Metal5", "TopMetal1"], "top": ["TopMetal2"]}
 SUPPLY_PIN_LAYER = {"slice": "TopMetal1", "top": "TopMetal2"}
 SCAN_DATA_PIN = "SCD"
 SCAN_ENABLE_PIN = "SCE"
+# The bus's HREADY loop leaves the response outputs 1.7 ns after the clock, so their flops stand
+# beside their pins: at most this far, centre to centre, in x plus y
+RESPONSE_PORTS = ("ahb_hreadyout", "ahb_hresp")
+RESPONSE_FLOP_DISTANCE = 60.0
 
 
 class Unmeasured(Exception):
@@ -826,6 +830,42 @@ class Checks:
             path.append((kind, name))
             net = following
 
+    def driver(self, net):
+        """The component and pin that drive a net, or None for a port or no driver."""
+        for component, pin in self.placed.nets.get(net, []):
+            if component == "PIN":
+                continue
+            master = self.placed.components[component]["master"]
+            if pin in self.library.signal_pins(master, "OUTPUT"):
+                return component
+        return None
+
+    def response_flops(self):
+        if not hasattr(self, "kinds"):
+            self.scan_setup()
+        texts = []
+        good = True
+        for port in RESPONSE_PORTS:
+            net = self.port_net.get(port)
+            if net is None:
+                raise Unmeasured(f"{port} has no net")
+            component = self.driver(net)
+            while component is not None and self.kinds.get(component) == "buffer":
+                master = self.placed.components[component]["master"]
+                inputs = self.library.signal_pins(master, "INPUT")
+                component = self.driver(self.net_of.get((component, inputs[0])))
+            if component is None or self.kinds.get(component) not in ("flop", "scan flop"):
+                raise Unmeasured(f"{port} is not driven by a flop through buffers")
+            flop = self.placed.component_box(component, self.library)
+            pin, _ = self.placed.pin_box(port)
+            if pin is None:
+                raise Unmeasured(f"{port} has no pin shape")
+            distance = (abs((flop.x0 + flop.x1) / 2 - (pin.x0 + pin.x1) / 2)
+                        + abs((flop.y0 + flop.y1) / 2 - (pin.y0 + pin.y1) / 2))
+            good = good and distance <= RESPONSE_FLOP_DISTANCE
+            texts.append(f"{port} from {component} at {distance:.1f} um")
+        return good, f"{'; '.join(texts)} (at most {RESPONSE_FLOP_DISTANCE:.0f} um)"
+
     def stitch_claimed(self):
         claims = []
         hook = self.settings.get("POST_GLOBAL_PLACE_TCL", "")
@@ -971,6 +1011,7 @@ class Checks:
             ("macros", self.macro_set),
             ("top scan chains", self.layout_chains),
             ("slice scan chains", self.slice_chains),
+            ("response flops", self.response_flops),
             ("routing layers", self.routing_layers),
             ("grid layers", self.grid_layers),
         ]

@@ -14,7 +14,7 @@ TOP_FLOW_OPTIONS := SWC_SLICE_VIEWS=$(abspath $(SLICE_FLOW))/views
 # Views of the platform, read when the recipe runs
 PLATFORM_LEFS = $(sort $(wildcard $(PLATFORM_DIR)/lef/*.lef))
 
-.PHONY: check-placed-slice check-placed-top check-floorplan-slice check-floorplan-top check-floorplan-eco1 check-selftest
+.PHONY: check-placed-slice check-placed-top check-floorplan-slice check-floorplan-top check-selftest
 
 # Run a script in the flow set-up of a level, with its log in a folder of the checks:
 # $(call flow_script,CONFIG,FLOW,SDC,NETLIST,OPTIONS,SCRIPT,FOLDER,LOG)
@@ -70,22 +70,6 @@ check-floorplan-top: $(TOP_CHECKS)/3_place.def
 		$(foreach lef,$(PLATFORM_LEFS) $(SLICE_VIEWS),--lef $(lef)) \
 		--settings $(TOP_CHECKS)/settings.txt --log-dir $(TOP_FLOW)/logs \
 		--netlist $(TOP_SYNTH)/synth.v --netlist $(TOP_FLOW)/results/1_2_yosys.v
-
-# Routed top of ECO 1
-# The round starts from the released top's final database, so the ECO has no placed stage of its
-# own and its final layout is checked. Top chain 0 takes the six new hclk flops.
-ECO_CHECKS := $(CHECKS)/swc_top_eco1
-ECO_CHAIN_FLOPS := 0=875 1=869
-
-$(ECO_CHECKS)/6_final.def: $(ECO_FLOW)/results/6_final.odb
-	$(call export_layout,$(TOP_CONFIG),$(ECO_FLOW),$(ECO_SDC),$(ECO_SYNTH)/synth.v,$(TOP_FLOW_OPTIONS),6_final)
-
-check-floorplan-eco1: $(ECO_CHECKS)/6_final.def
-	@python3 scripts/check_floorplan.py --level top --placed $(ECO_CHECKS)/6_final.def \
-		$(foreach lef,$(PLATFORM_LEFS) $(SLICE_VIEWS),--lef $(lef)) \
-		--settings $(ECO_CHECKS)/settings.txt --log-dir $(ECO_ROUND) \
-		$(foreach length,$(ECO_CHAIN_FLOPS),--chain-length $(length)) \
-		--netlist $(ECO_SYNTH)/synth.v --netlist $(ECO_FLOW)/results/6_final.v
 
 # Self-test on small cases: each case must give its exit status and show its finding.
 # $(call expect,NAME,STATUS,PATTERN,COMMAND)
@@ -156,10 +140,12 @@ check-selftest: $(PLATFORM_READY)
 		--placed $(CHECK_CASES)/top_orientation.def)
 	$(call expect,top_scan,1,FAIL +slice scan chains .*scan_in\[4\] ends at scan_out\[5\],$(top_case) \
 		--placed $(CHECK_CASES)/top_scan.def)
+	$(call expect,top_response,1,FAIL +response flops .*ahb_hresp from u_ahb_regs.ahb_hresp_reg at 6[0-9][0-9],$(top_case) \
+		--placed $(CHECK_CASES)/top_response.def)
 	$(call expect,top_chain_length,0,: PASS$$,$(top_case) --placed $(CHECK_CASES)/top_good.def \
-		--chain-length 0=2 --chain-length 1=2)
+		--chain-length 0=2 --chain-length 1=4)
 	$(call expect,top_chain_longer,1,FAIL +top scan chains .*chain 0 holds 2 flops. not 3,$(top_case) \
-		--placed $(CHECK_CASES)/top_good.def --chain-length 0=3 --chain-length 1=2)
+		--placed $(CHECK_CASES)/top_good.def --chain-length 0=3 --chain-length 1=4)
 	$(call expect,placed_good,0,: PASS$$,$(call placed_case,good,good,))
 	$(call expect,placed_unconstrained,1,: 1 unconstrained endpoints,$(call placed_case,good,unconstrained,))
 	$(call expect,placed_unmatched,1,get_ports d_spare,$(call placed_case,good,unmatched,))

@@ -1,6 +1,6 @@
 # Flat timing of the top with its slices
 
-.PHONY: flat-timing flat-timing-eco1 flat-timing-selftest
+.PHONY: flat-timing flat-timing-selftest
 
 FLAT := $(BUILD)/flat
 FLAT_THREADS := 3
@@ -9,8 +9,6 @@ FLAT_SESSIONS := slow/func slow/shift fast/func fast/shift
 
 FLAT_TOP_NETLIST ?= $(TOP_FLOW)/results/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_FLOW)/results/6_final.spef
-FLAT_ECO_NETLIST ?= $(ECO_FLOW)/results/6_final.v
-FLAT_ECO_SPEF ?= $(ECO_FLOW)/results/6_final.spef
 FLAT_SLICE_NETLIST ?= $(SLICE_FLOW)/results/6_final.v
 FLAT_SLICE_SPEF ?= $(SLICE_FLOW)/results/6_final.spef
 FLAT_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -59,11 +57,6 @@ endef
 
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(PLATFORM_READY)
 	$(call flat_timing,$(FLAT)/sessions,)
-
-# The ECO's top with the released slices, under the ECO's constraints
-flat-timing-eco1: $(FLAT_ECO_NETLIST) $(FLAT_SLICE_NETLIST) $(PLATFORM_READY)
-	@echo "flat-timing: swc_top_eco1 from $(FLAT_ECO_NETLIST) and $(FLAT_ECO_SPEF)"
-	$(call flat_timing,$(FLAT)/swc_top_eco1,FLAT_TOP_NETLIST=$(FLAT_ECO_NETLIST) FLAT_TOP_SPEF=$(FLAT_ECO_SPEF) FLAT_SDC=$(ECO_SDC))
 
 # Bad inputs, each of which must fail a session with its own finding
 # $(call flat_expect,NAME,PATTERN,SETTINGS)

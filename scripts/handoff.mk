@@ -10,31 +10,16 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 .PHONY: handoff handoff-check
 
 # Release
-# Release 1.1 is ECO 1 on the released top, with the slices of release 1.0. HANDOFF_RELEASE=1.0
-# hands off the released top instead. Give HANDOFF a folder of its own to keep both.
-HANDOFF_RELEASE ?= 1.1
-handoff_releases := 1.0 1.1
-ifneq ($(filter-out $(handoff_releases),$(HANDOFF_RELEASE))$(words $(HANDOFF_RELEASE)),1)
-$(error HANDOFF_RELEASE must be one of $(handoff_releases), not '$(HANDOFF_RELEASE)')
-endif
-ifeq ($(HANDOFF_RELEASE)$(ECO_FLOW),1.1)
-$(error the hand-off of release 1.1 needs the ECO's folders from eco/eco.mk)
-endif
+# The views are those of the release that the working tree builds. Releases 1.0 and 1.1 are handed
+# off from builds of their own commits (make rebuild-release).
+HANDOFF_RELEASE := 1.2
 
-handoff_top_flow_1.0 = $(TOP_FLOW)
-handoff_top_constraints_1.0 = $(TOP_SDC)
-handoff_top_synth_1.0 = $(TOP_SYNTH)/synth.v
-handoff_top_chain_1.0 = $(TOP_SYNTH)/inputs.sha $(addprefix $(TOP_FLOW)/,inputs.sha route.sha final.sha)
-handoff_top_outputs_1.0 =
-
-# The ECO round starts from the released top's final database, so its stamps stay in the chain.
-# The two response outputs come from flops in release 1.1, and the read check times them.
-handoff_top_flow_1.1 = $(ECO_FLOW)
-handoff_top_constraints_1.1 = $(ECO_SDC)
-handoff_top_synth_1.1 = $(ECO_SYNTH)/synth.v
-handoff_top_chain_1.1 = $(handoff_top_chain_1.0) $(ECO_SRC)/inputs.sha $(ECO_SYNTH)/inputs.sha \
-	$(ECO_CONES)/inputs.sha $(ECO_ROUND)/inputs.sha $(ECO_FLOW)/final.sha
-handoff_top_outputs_1.1 = ahb_hreadyout ahb_hresp
+handoff_top_flow = $(TOP_FLOW)
+handoff_top_constraints = $(TOP_SDC)
+handoff_top_synth = $(TOP_SYNTH)/synth.v
+handoff_top_chain = $(TOP_SYNTH)/inputs.sha $(addprefix $(TOP_FLOW)/,inputs.sha route.sha final.sha)
+# The two response outputs come from flops, and the read check times them
+handoff_top_outputs = ahb_hreadyout ahb_hresp
 
 # Capacitance of each corner against the flow's rules, as in the sign-off's parasitics
 rc_scale_slow := 1.12
@@ -59,10 +44,10 @@ handoff_lefs_swc_slice := $(handoff_kit_lefs)
 handoff_macro_libs_swc_slice =
 handoff_flow_args_swc_slice :=
 
-handoff_flow_swc_top := $(handoff_top_flow_$(HANDOFF_RELEASE))
+handoff_flow_swc_top := $(handoff_top_flow)
 handoff_config_swc_top := $(TOP_CONFIG)
-handoff_constraints_swc_top := $(handoff_top_constraints_$(HANDOFF_RELEASE))
-handoff_synth_swc_top := $(handoff_top_synth_$(HANDOFF_RELEASE))
+handoff_constraints_swc_top := $(handoff_top_constraints)
+handoff_synth_swc_top := $(handoff_top_synth)
 handoff_lefs_swc_top := $(handoff_kit_lefs) $(SLICE_FLOW)/views/swc_slice.lef
 handoff_macro_libs_swc_top = $(HANDOFF)/swc_slice_$(1).lib
 handoff_flow_args_swc_top := $(TOP_FLOW_TOOLS) SWC_SLICE_VIEWS=$(abspath $(HANDOFF)) \
@@ -164,14 +149,14 @@ $(HANDOFF)/manifest.csv: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow
 	python3 scripts/handoff_manifest.py --out $@ --release $(HANDOFF_RELEASE) \
 		$(foreach level,$(HANDOFF_LEVELS),--stamp $(level) $(handoff_flow_$(level))/final.sha) \
 		$(foreach stamp,$(PLATFORM_STAMP) $(SLICE_SYNTH)/inputs.sha $(addprefix $(SLICE_FLOW)/,inputs.sha route.sha final.sha),--chain swc_slice $(stamp)) \
-		$(foreach stamp,$(PLATFORM_STAMP) $(handoff_top_chain_$(HANDOFF_RELEASE)),--chain swc_top $(stamp)) \
+		$(foreach stamp,$(PLATFORM_STAMP) $(handoff_top_chain),--chain swc_top $(stamp)) \
 		$(handoff_entries)
 
 # Hand off what is built. The views come from the final layouts in the build folders as they
 # stand, without remaking them, because a fresh checkout dates every script after the build and
 # make would redo the slice's views and all that follows. The manifest names the build of each
-# level and marks it stale where a stage's recorded inputs have changed. Run make final-top, or
-# make eco-final for release 1.1, before handing off a stale build.
+# level and marks it stale where a stage's recorded inputs have changed. Run make final-top before
+# handing off a stale build.
 handoff: $(HANDOFF)/manifest.csv
 	@find $(HANDOFF) -mindepth 1 -maxdepth 1 -not -name work -not -name manifest.csv \
 		$(foreach file,$(HANDOFF_FILES),-not -name $(notdir $(file))) -print -exec rm -rf {} + | sed 's/^/handoff: removed stale /'
@@ -184,6 +169,6 @@ handoff: $(HANDOFF)/manifest.csv
 handoff-check:
 	@echo "handoff-check: reading the views of release $(HANDOFF_RELEASE) in $(HANDOFF)"
 	$(PYTHON_EXE) scripts/handoff_check.py --folder $(HANDOFF) --work $(HANDOFF_WORK)/check --threads $(THREADS) \
-		--release $(HANDOFF_RELEASE) $(if $(handoff_top_outputs_$(HANDOFF_RELEASE)),--outputs swc_top $(handoff_top_outputs_$(HANDOFF_RELEASE))) \
+		--release $(HANDOFF_RELEASE) --outputs swc_top $(handoff_top_outputs) \
 		--kit-lefs $(handoff_kit_lefs) \
 		$(foreach corner,slow typ fast,--kit-libs $(corner) $(handoff_kit_libs_$(corner)))

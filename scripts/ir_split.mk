@@ -8,18 +8,12 @@ IR_REPORTS := '$(BUILD)/signoff/*/report.json' '$(BUILD)/signoff_runs/*/report.j
 
 ir_slice = --level swc_slice signoff/swc_slice.limits.toml $(SLICE_FLOW)/results/6_final.def
 ir_top = --level swc_top signoff/swc_top.limits.toml $(TOP_FLOW)/results/6_final.def
-ir_eco = --level swc_top_eco1 signoff/swc_top_eco1.limits.toml $(ECO_FLOW)/results/6_final.def
 ir_split = python3 scripts/ir_split.py --total $(IR_TOTAL_PCT) $(1) $(foreach reports,$(IR_REPORTS),--reports $(reports))
 
-# Release 1.1 is the ECO's top over the released slices, so its drop is shared with the slice
-# alone. Both releases are split, even after the first fails.
+# The slice's drop and the top's own add up on each rail
 check-ir:
-	@echo "check-ir: release 1.0, swc_slice and swc_top"
-	@status=0; \
-	$(call ir_split,$(ir_slice) $(ir_top)) || status=1; \
-	echo "check-ir: release 1.1, swc_slice and swc_top_eco1"; \
-	$(call ir_split,$(ir_slice) $(ir_eco)) || status=1; \
-	exit $$status
+	@echo "check-ir: swc_slice and swc_top"
+	@$(call ir_split,$(ir_slice) $(ir_top))
 
 # Bad reports, each of which must fail with its own finding
 IR_SELFTEST := $(BUILD)/flat/ir_selftest
@@ -45,8 +39,7 @@ endef
 
 check-ir-selftest:
 	@rm -rf $(IR_SELFTEST)
-	@mkdir -p $(IR_SELFTEST)/good $(IR_SELFTEST)/over $(IR_SELFTEST)/unmeasured $(IR_SELFTEST)/stale $(IR_SELFTEST)/none \
-		$(IR_SELFTEST)/eco
+	@mkdir -p $(IR_SELFTEST)/good $(IR_SELFTEST)/over $(IR_SELFTEST)/unmeasured $(IR_SELFTEST)/stale $(IR_SELFTEST)/none
 	@echo 'DESIGN swc_slice ;' > $(IR_SELFTEST)/slice.def
 	@echo 'DESIGN swc_top ;' > $(IR_SELFTEST)/top.def
 	@echo 'DESIGN swc_slice ; # older' > $(IR_SELFTEST)/old_slice.def
@@ -61,8 +54,6 @@ check-ir-selftest:
 	@cp $(IR_SELFTEST)/good/top.json $(IR_SELFTEST)/stale/top.json
 	@$(call ir_report,$(IR_SELFTEST)/stale/slice.json,swc_slice,$(IR_SELFTEST)/old_slice.def,1.8 % (at most 2),1.2 % (at most 2))
 	@cp $(IR_SELFTEST)/good/top.json $(IR_SELFTEST)/none/top.json
-	@cp $(IR_SELFTEST)/good/slice.json $(IR_SELFTEST)/eco/slice.json
-	@$(call ir_report,$(IR_SELFTEST)/eco/eco.json,swc_top,$(IR_SELFTEST)/top.def,0.9 % (at most 1),0.4 % (at most 1),swc_top_eco1)
 	$(call ir_expect,good,0,check-ir: PASS,$(IR_SELFTEST)/good/*.json)
 	$(call ir_expect,over_share,1,VDD .*FAIL swc_slice 2.3% over its 2%,$(IR_SELFTEST)/over/*.json)
 	$(call ir_expect,over_total,1,VDD .*FAIL sum 3.2% over 3%,$(IR_SELFTEST)/over/*.json,$(IR_SELFTEST)/wide_share.toml)
@@ -70,7 +61,4 @@ check-ir-selftest:
 	$(call ir_expect,stale_layout,1,no ir run on the current,$(IR_SELFTEST)/stale/*.json)
 	$(call ir_expect,no_report,1,swc_slice: no sign-off report with an ir check,$(IR_SELFTEST)/none/*.json)
 	$(call ir_expect,no_share,1,no ir_drop_pct under .limits.,$(IR_SELFTEST)/good/*.json,$(IR_SELFTEST)/no_share.toml)
-	$(call ir_expect,eco_level,0,check-ir: PASS,$(IR_SELFTEST)/eco/*.json,,swc_top_eco1)
-	$(call ir_expect,eco_not_top,1,swc_top: no sign-off report with an ir check,$(IR_SELFTEST)/eco/*.json)
-	$(call ir_expect,top_not_eco,1,swc_top_eco1: no sign-off report with an ir check,$(IR_SELFTEST)/good/*.json,,swc_top_eco1)
 	@echo "check-ir-selftest: every bad report failed with its finding"

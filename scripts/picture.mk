@@ -5,7 +5,7 @@ PICTURE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IH
 
 .PHONY: pictures
 
-pictures: doc/images/swc_top.png doc/images/swc_slice.png doc/images/swc_top_eco1.png
+pictures: doc/images/swc_top.png doc/images/swc_slice.png
 
 # Draw the latest layout of a level: its final DEF when routed, else its placed DEF
 picture_def = $(firstword $(wildcard $(BUILD)/$(1)/flow/results/6_final.def) $(BUILD)/$(1)/flow/results/3_place.def)
@@ -23,10 +23,3 @@ doc/images/swc_slice.png: FORCE
 		PICTURE_DEF=$(call picture_def,swc_slice) PICTURE_RESOLUTION=1.5 PICTURE_PNG=$@ \
 		openroad -no_init -exit scripts/layout_picture.tcl
 
-# The ECO's top, release 1.1
-doc/images/swc_top_eco1.png: FORCE
-	@echo "pictures: swc_top_eco1 from $(ECO_FLOW)/results/6_final.def"
-	QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(PICTURE_TECH_LEF) \
-		PICTURE_LEFS="$(PICTURE_LEFS) $(SLICE_FLOW)/views/swc_slice.lef" \
-		PICTURE_DEF=$(ECO_FLOW)/results/6_final.def PICTURE_RESOLUTION=4.0 PICTURE_PNG=$@ \
-		openroad -no_init -exit scripts/layout_picture.tcl

@@ -3,11 +3,10 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 # Give SIGNOFF_ARGS=--record after a change that moves the recorded figures, and commit runs/signoff.csv
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS := swc_slice swc_top swc_top_eco1
-SIGNOFF_OWN := scan-shift-slice scan-shift-top scan-shift-eco1 flat-timing flat-timing-eco1 check-ir \
-	check-floorplan-slice check-floorplan-top check-floorplan-eco1
+SIGNOFF_LEVELS := swc_slice swc_top
+SIGNOFF_OWN := scan-shift-slice scan-shift-top flat-timing check-ir check-floorplan-slice check-floorplan-top
 
-.PHONY: signoff signoff-slice signoff-top signoff-eco1 signoff-own release
+.PHONY: signoff signoff-slice signoff-top signoff-own release
 
 # Print the exit status kept for each name and fail if one is not 0: $(call signoff_statuses,FOLDER,NAMES)
 define signoff_statuses
@@ -34,7 +33,7 @@ endef
 # Rebuild every level to GDS, run the sign-off command on each, then the project's own checks.
 # Each level's exit status is kept, so that the later levels and the own checks still run after a
 # failed run, and the target fails at the end if any level or own check failed.
-signoff: signoff-slice signoff-top signoff-eco1
+signoff: signoff-slice signoff-top
 	$(signoff_own_checks)
 	@status=0; \
 	( $(call signoff_statuses,$(SIGNOFF_OUT),$(SIGNOFF_LEVELS)) ) || status=1; \
@@ -54,14 +53,6 @@ signoff-top: final-top signoff-slice
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/swc_top.status
 	signoff run signoff/swc_top.toml -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_OUT)/swc_top.status
-
-# ECO 1 comes after the top, so that one run goes at a time, and its levels check reads the
-# slice's passing run
-signoff-eco1: eco-final signoff-top
-	@echo "signoff: swc_top_eco1"
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_OUT)/swc_top_eco1.status
-	signoff run signoff/swc_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_OUT)/swc_top_eco1.status
 
 # Checks that the sign-off command does not make. The static drop split reads the levels' runs in
 # $(SIGNOFF_OUT), so run it after them.

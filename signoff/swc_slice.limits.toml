@@ -26,3 +26,8 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "die_area_um2"
 max = 1245000
+
+# Release 1.2: power on the workload run, at the signed-off period
+[[goal]]
+figure = "power_mw"
+max = 21.0

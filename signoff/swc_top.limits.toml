@@ -53,6 +53,24 @@ output_ns = [0.0, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
+# The bus's HREADY loop runs through the fabric's multiplexor, so the two response outputs
+# leave the block within 1.7 ns of the clock
+[[timing.port]]
+name = "ahb_hreadyout"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "ahb_hresp"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
 [[timing.port]]
 name = "ahb_*"
 modes = ["func"]
@@ -74,3 +92,8 @@ max = 8
 [[goal]]
 figure = "die_area_um2"
 max = 8410000
+
+# Release 1.2: power of the top with its four slices on the workload run, at the signed-off period
+[[goal]]
+figure = "power_mw"
+max = 111.0

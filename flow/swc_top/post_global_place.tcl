@@ -12,3 +12,7 @@ scan_trace_chains -scan_in $scan_ins -scan_out $scan_outs
 
 # Connect the supplies of the scan buffers and lockup latches that stitching added
 global_connect
+
+# Put the two response flops beside their west pins
+source [file join [file dirname [info script]] response_flops.tcl]
+place_response_flops

@@ -141,6 +141,11 @@ def top_case(variant=None):
     comps.append(comp("scan_lockup_tie_0", "sg13g2_tiehi", 210.24, 1900.08, "N"))
     if variant == "keepout":
         comps.append(comp("u_stray.buffer", "sg13g2_buf_1", 1800.0, 200.34, "N"))
+    # response flops beside their west pins, one through a port buffer; one far off in "response"
+    response_x = 600.0 if variant == "response" else 39.84
+    comps.append(comp("u_ahb_regs.ahb_hreadyout_reg", "sg13g2_sdfrbpq_1", 45.12, 166.32, "N"))
+    comps.append(comp("output_buffer_hreadyout", "sg13g2_buf_2", 33.12, 166.32, "N"))
+    comps.append(comp("u_ahb_regs.ahb_hresp_reg", "sg13g2_sdfrbpq_1", response_x, 170.1, "N"))
     pins = []
     # north: lanes of 2 pins over their slices, request pins between lanes 1 and 2
     for b in range(8):
@@ -152,10 +157,12 @@ def top_case(variant=None):
     for i, n in enumerate(["ms_req_valid", "ms_req_ready"]):
         pins.append(pin(n, n, "INPUT" if n.endswith("valid") else "OUTPUT", "Metal4", (-0.15, -0.5, 0.15, 0.5), (1822.0 + 1.44 * i, H - 0.5)))
     # west: AHB-Lite low, refill above
-    west = [("hclk", 40.0), ("hrst_n", 42.4), ("ahb_hsel", 44.8), ("rf_valid", 270.0), ("rf_ready", 272.88)]
+    west = [("hclk", 40.0), ("hrst_n", 42.4), ("ahb_hsel", 44.8), ("ahb_hreadyout", 169.6), ("ahb_hresp", 172.0),
+            ("rf_valid", 270.0), ("rf_ready", 272.88)]
     for n, y in west:
         side_edge = (W - 0.5, y) if variant == "pins" and n == "rf_valid" else (0.5, y)
-        pins.append(pin(n, n, "INPUT", "Metal3", (-0.5, -0.15, 0.5, 0.15), side_edge))
+        direction = "OUTPUT" if n.startswith("ahb_hre") else "INPUT"
+        pins.append(pin(n, n, direction, "Metal3", (-0.5, -0.15, 0.5, 0.15), side_edge))
     for i, n in enumerate(["vrst_n", "vclk"]):
         pins.append(pin(n, n, "INPUT", "Metal4", (-0.15, -0.5, 0.15, 0.5), (kx0 - 30.0 + 15.0 * i, 0.5)))
     east = ["test_mode", "scan_en"] + [f"scan_in[{i}]" for i in range(10)] + [f"scan_out[{i}]" for i in range(10)]
@@ -183,13 +190,17 @@ def top_case(variant=None):
                 f"      + USE {'POWER' if netname == 'VDD' else 'GROUND'} ;\n")
     specials = [grid("VDD", 20.0), grid("VSS", 3630.0)]
     nets = []
+    nets.append(net("hreadyout_q", [("u_ahb_regs.ahb_hreadyout_reg", "Q"), ("output_buffer_hreadyout", "A"),
+                                    ("u_ahb_regs.ahb_hresp_reg", "SCD")]))
+    nets.append(net("ahb_hreadyout", [("output_buffer_hreadyout", "X"), ("PIN", "ahb_hreadyout")]))
     nets.append(net("scan_in[0]", [("PIN", "scan_in[0]"), ("u_regs.a_reg", "SCD")]))
     nets.append(net("a_q", [("u_regs.a_reg", "Q"), ("u_regs.b_reg", "SCD")]))
     nets.append(net("b_q", [("u_regs.b_reg", "Q"), ("PIN", "scan_out[0]")]))
     nets.append(net("scan_in[1]", [("PIN", "scan_in[1]"), ("u_regs.c_reg", "SCD")]))
     nets.append(net("c_q", [("u_regs.c_reg", "Q"), ("scan_lockup_0", "D")]))
     nets.append(net("scan_lockup_0", [("scan_lockup_0", "Q"), ("u_regs.d_reg", "SCD")]))
-    nets.append(net("d_q", [("u_regs.d_reg", "Q"), ("PIN", "scan_out[1]")]))
+    nets.append(net("d_q", [("u_regs.d_reg", "Q"), ("u_ahb_regs.ahb_hreadyout_reg", "SCD")]))
+    nets.append(net("ahb_hresp", [("u_ahb_regs.ahb_hresp_reg", "Q"), ("PIN", "ahb_hresp"), ("PIN", "scan_out[1]")]))
     nets.append(net("scan_lockup_tie_0", [("scan_lockup_tie_0", "L_HI"), ("scan_lockup_0", "RESET_B")]))
     for c in range(2, 10):
         s, j = (c - 2) // 2, (c - 2) % 2
@@ -213,7 +224,7 @@ write("slice_good.def", slice_case())
 for v in ["utilization", "pins", "orientation", "macros", "chain", "unstitched", "grid"]:
     write(f"slice_{v}.def", slice_case(v))
 write("top_good.def", top_case())
-for v in ["outline", "keepout", "blockage", "pins", "orientation", "scan"]:
+for v in ["outline", "keepout", "blockage", "pins", "orientation", "scan", "response"]:
     write(f"top_{v}.def", top_case(v))
 
 def sram_inputs():

@@ -5,7 +5,7 @@ DESIGN swc_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 3650000 2200000 ) ;
 ROW ROW_0 CoreSite 30000 11340 N DO 7500 BY 1 STEP 480 0 ;
-COMPONENTS 12 ;
+COMPONENTS 15 ;
     - u_slice0 swc_slice + FIXED ( 30000 476250 ) N ;
     - u_slice1 swc_slice + FIXED ( 945000 476250 ) N ;
     - u_slice2 swc_slice + FIXED ( 1850000 476250 ) N ;
@@ -18,8 +18,11 @@ COMPONENTS 12 ;
     - u_regs.d_reg sg13g2_sdfrbpq_1 + PLACED ( 160320 1900080 ) N ;
     - scan_lockup_0 sg13g2_dllrq_1 + PLACED ( 200160 1900080 ) N ;
     - scan_lockup_tie_0 sg13g2_tiehi + PLACED ( 210240 1900080 ) N ;
+    - u_ahb_regs.ahb_hreadyout_reg sg13g2_sdfrbpq_1 + PLACED ( 45120 166320 ) N ;
+    - output_buffer_hreadyout sg13g2_buf_2 + PLACED ( 33120 166320 ) N ;
+    - u_ahb_regs.ahb_hresp_reg sg13g2_sdfrbpq_1 + PLACED ( 39840 170100 ) N ;
 END COMPONENTS
-PINS 41 ;
+PINS 43 ;
     - ms_rsp_data[0] + NET ms_rsp_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -150 -500 ) ( 150 500 )
@@ -72,6 +75,14 @@ PINS 41 ;
       + PORT
         + LAYER Metal3 ( -500 -150 ) ( 500 150 )
         + PLACED ( 500 44800 ) N ;
+    - ahb_hreadyout + NET ahb_hreadyout + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -500 -150 ) ( 500 150 )
+        + PLACED ( 500 169600 ) N ;
+    - ahb_hresp + NET ahb_hresp + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -500 -150 ) ( 500 150 )
+        + PLACED ( 500 172000 ) N ;
     - rf_valid + NET rf_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -150 ) ( 500 150 )
@@ -207,14 +218,17 @@ SPECIALNETS 2 ;
       NEW Metal1 440 + SHAPE FOLLOWPIN ( 30000 11340 ) ( 1604425 * )
       + USE GROUND ;
 END SPECIALNETS
-NETS 24 ;
+NETS 27 ;
+    - hreadyout_q ( u_ahb_regs.ahb_hreadyout_reg Q ) ( output_buffer_hreadyout A ) ( u_ahb_regs.ahb_hresp_reg SCD ) + USE SIGNAL ;
+    - ahb_hreadyout ( output_buffer_hreadyout X ) ( PIN ahb_hreadyout ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_regs.a_reg SCD ) + USE SIGNAL ;
     - a_q ( u_regs.a_reg Q ) ( u_regs.b_reg SCD ) + USE SIGNAL ;
     - b_q ( u_regs.b_reg Q ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( u_regs.c_reg SCD ) + USE SIGNAL ;
     - c_q ( u_regs.c_reg Q ) ( scan_lockup_0 D ) + USE SIGNAL ;
     - scan_lockup_0 ( scan_lockup_0 Q ) ( u_regs.d_reg SCD ) + USE SIGNAL ;
-    - d_q ( u_regs.d_reg Q ) ( PIN scan_out[1] ) + USE SIGNAL ;
+    - d_q ( u_regs.d_reg Q ) ( u_ahb_regs.ahb_hreadyout_reg SCD ) + USE SIGNAL ;
+    - ahb_hresp ( u_ahb_regs.ahb_hresp_reg Q ) ( PIN ahb_hresp ) ( PIN scan_out[1] ) + USE SIGNAL ;
     - scan_lockup_tie_0 ( scan_lockup_tie_0 L_HI ) ( scan_lockup_0 RESET_B ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( u_slice0 scan_in[0] ) + USE SIGNAL ;
     - scan_out[2] ( u_slice0 scan_out[0] ) ( PIN scan_out[2] ) + USE SIGNAL ;
