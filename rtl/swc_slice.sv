@@ -77,6 +77,7 @@ module swc_slice (
   swc_valid_array u_valid (
     .clk           (vclk),
     .rst_n         (slice_rst_n),
+    .scan_en       (scan_en),
     .flush_clear   (clear_all),
     .inv_valid     (clear_valid),
     .inv_slot      (clear_slot),

@@ -3,6 +3,7 @@
 module swc_valid_array (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            flush_clear,
   input  logic            inv_valid,
   input  logic [3:0]      inv_slot,
@@ -47,11 +48,38 @@ module swc_valid_array (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_bits <= '0;
-    end else begin
-      valid_bits <= valid_next;
+  // Clock each group of 32 bits (one column, every row) through its own gate, open in a cycle in
+  // which a write into the group or a clear of it comes: the decode of the two macros that can
+  // write the group, and its clear. A closed group's bits would reload their own value, so the
+  // next state is the same in every cycle. Every gate passes the clock in scan shift.
+  logic [31:0] group_enable;
+
+  always_comb begin
+    for (int group = 0; group < 32; group++) begin
+      group_enable[group] = clear_group[group]
+                            | (write_enable[(group % 2) * 2] & (write_address[(group % 2) * 2][3:0] == 4'(group / 2)))
+                            | (write_enable[(group % 2) * 2 + 1] & (write_address[(group % 2) * 2 + 1][3:0] == 4'(group / 2)));
+    end
+  end
+
+  for (genvar group = 0; group < 32; group++) begin : gen_group
+    logic group_clk;
+
+    swc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_enable[group]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    for (genvar row = 0; row < 32; row++) begin : gen_row
+      always_ff @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          valid_bits[row][group] <= 1'b0;
+        end else begin
+          valid_bits[row][group] <= valid_next[row][group];
+        end
+      end
     end
   end
 
