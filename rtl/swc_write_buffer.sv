@@ -79,7 +79,17 @@ module swc_write_buffer
 
   logic [PAIRS-1:0] first_older;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the order bits only in cycles with a refill write, since only a load changes them
+  logic order_clk;
+
+  swc_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_older <= '0;
     end else begin
