@@ -66,6 +66,14 @@ set_input_delay {*}$vclk_arrival -min 0.0 $slice_inputs
 set_output_delay {*}$vclk_arrival -max $outside $slice_outputs
 set_output_delay {*}$vclk_arrival -min 0.0 $slice_outputs
 
+# Scan enable in the flow
+# scan_en is held at 0 in the functional mode and set to 1 in shift, so sign-off times no path from
+# it at the functional period. The flow's mode leaves it free for the scan paths' hold repair, and
+# without this exception repair buffers its whole tree for a period at which it never changes.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # Reset
 # rst_n clears the slice's reset register asynchronously, and reaches every reset pin directly
 # under test_mode. Bound it to 4.0 ns, which leaves the top 4.0 ns of its own 8.0 ns reset bound.

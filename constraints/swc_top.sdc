@@ -123,6 +123,14 @@ set_input_delay {*}$vclk_arrival -min 0.0 $test_inputs
 set_output_delay {*}$vclk_arrival -max $test_budget $test_outputs
 set_output_delay {*}$vclk_arrival -min 0.0 $test_outputs
 
+# Scan enable in the flow
+# scan_en is held at 0 in the functional mode and set to 1 in shift, so sign-off times no path from
+# it at the functional period. The flow's mode leaves it free for the scan paths' hold repair, and
+# without this exception repair buffers its whole tree for a period at which it never changes.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # vclk reset
 # vrst_n is asserted at any time and released through the reset synchronizers, so it has no clock.
 # The bound keeps its tree to the synchronizers, and under test_mode to every vclk reset pin, within
