@@ -1,13 +1,26 @@
-# Global route overflow
+# Repair after global route
 
-# Count the gcells over capacity after the repairs. The router writes a congestion report
-# only where there are some, so an incremental route writes it here, and the count goes to a
-# file of its own, which the route target reads.
+# recover power on paths with slack to spare
+source [file join [file dirname [info script]] .. scripts recover_power.tcl]
+recover_power 0.3 rst_n
+
+# Route every net once more. The resizing leaves single gcell edges beside the response pins
+# over capacity, which an incremental route does not clear.
+# The router keeps the congestion markers of earlier routes in the database and writes them into
+# the report of a route that found none, so they are dropped first.
 set report $::env(REPORTS_DIR)/congestion_final.rpt
 file delete $report
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if { $markers != "NULL" } {
+  odb::dbMarkerCategory_destroy $markers
+}
+global_route -congestion_iterations 100 -congestion_report_file $report
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
+# Count the gcells over capacity. The router writes a congestion report only where there are
+# some, and the count goes to a file of its own, which the route target reads.
 set gcells 0
 if { [file exists $report] } {
   set stream [open $report]

@@ -13,6 +13,10 @@ repair_timing -few_cells -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 
+# recover power on paths with slack to spare
+source [file join [file dirname [info script]] .. scripts recover_power.tcl]
+recover_power 0.3 vrst_n
+
 # Route every net once more, because the incremental updates of the repairs leave a few gcell
 # edges at the channel mouths over capacity.
 global_route -congestion_iterations 100 \
