@@ -1,0 +1,23 @@
+# Earlier releases, rebuilt from their commits
+
+# Release 1.0 is the design commit 8eff78a. Release 1.1 is 30170b2, release 1.0 with ECO 1 made on
+# its routed top (a third level, swc_top_eco1, whose make signoff also builds release 1.0).
+RELEASE_COMMIT_1.0 := 8eff78a
+RELEASE_COMMIT_1.1 := 30170b2
+RELEASE ?=
+RELEASE_TARGETS ?= signoff handoff handoff-check
+release_tree = $(BUILD)/release-$(RELEASE)
+
+.PHONY: rebuild-release
+
+# Unpack the release's commit into a clean tree under build/, give it a build folder of its own,
+# and run its targets there, one after another. The tree needs this checkout's history.
+rebuild-release:
+	@if [ -z "$(RELEASE_COMMIT_$(RELEASE))" ]; then \
+		echo "rebuild-release: give RELEASE=1.0 or RELEASE=1.1"; exit 1; fi
+	@echo "rebuild-release: release $(RELEASE) from commit $(RELEASE_COMMIT_$(RELEASE)) in $(release_tree)"
+	rm -rf $(release_tree)/source
+	mkdir -p $(release_tree)/source $(release_tree)/build
+	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(release_tree)/source
+	ln -sfn $(abspath $(release_tree))/build $(release_tree)/source/build
+	$(MAKE) -C $(release_tree)/source $(RELEASE_TARGETS)
