@@ -8,12 +8,16 @@ review of its fixes. S1 and S2 came from a second reading of the fixed plan,
 C1 to C8 from the closure of both levels, and H1 to H4 from the hand-off
 views and notes of release 1.0. E1 to E5 came from the review of ECO 1
 (release 1.1) against the requirements, the released interface, the budgets
-and the ECO procedure.
+and the ECO procedure. P1 to P4 came from the review of release 1.2 (power
+recovery) against the requirements, the rest of the plan, the budgets and the
+power targets, in which both power tables were recomputed.
 The fixes are part of the specification. Testbench runs are named by their
 ``+test`` argument, and those named in rows R1 to H4 pass in the sign-off bench
 run at ``WB_ENTRIES`` = 12. Rows E1 to E5 name the runs of the ECO level
 ``swc_top_eco1`` that cover them, and their results go into the release 1.1
-record. Coverage marked planned does not exist yet.
+record. That level stands in release 1.1's commit ``30170b2`` and is rebuilt
+from it (``make rebuild-release RELEASE=1.1``). The results of rows P1 to P4
+go into the release 1.2 record. Coverage marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +348,62 @@ record. Coverage marked planned does not exist yet.
        group with its reason.
      - ``frozen`` of ``swc_top_eco1``, with its figures in the release 1.1
        record (``runs/release_1_1.rst``)
+   * - P1
+     - An enable of a valid-array gate stuck at 1 clocks its 32 bits at every
+       edge, and each bit reloads its own value, so every port behaves as in
+       release 1.1 and the locked bench passes. The bench sees only the ports
+       and the equivalence check compares a netlist with its own RTL, so no
+       check showed that a gated register holds what release 1.1's register
+       would hold, or caught an enable that misses a case. The sign-off
+       command drops a mutant that it proves changes no output, which answers
+       the stuck enable, but a proof that does not finish leaves a survivor.
+     - high
+     - A proof matched by register name that, for every gated register,
+       release 1.1's next state equals the present value whenever the enable
+       is low. It is seen to fail on an enable that leaves out the clear. An
+       enable mutant whose proof does not finish is named in the mutants
+       record beside that proof.
+     - ``make proof-p1`` (33 of 33 gates) and ``make proof-p1-selftest``,
+       whose enable without the clear fails at ``flush_clear`` = 1, both in
+       CI. The mutants record of both levels.
+   * - P2
+     - The plan kept every target of releases 1.0 and 1.1. That took in the
+       ECO level's freeze and its goals on moved cells and rerouted nets,
+       which a respin fails by construction. The 8.0 ns output budgets of
+       ``ahb_hreadyout`` and ``ahb_hresp`` stood only in the ECO level's
+       limits, which leave the working tree, so the respun top could drive
+       both as late as the 5.0 ns ``ahb_`` budget allows.
+     - high
+     - The respin keeps the requirements' targets and the two 8.0 ns budgets,
+       which now stand in the top's locked limits ahead of the ``ahb_``
+       budget. ECO 1's constraints are part of the sources. The freeze and
+       the ECO goals do not apply. The top's placement puts the two response
+       flops beside their west pins.
+     - slack and port budgets in the sign-off of ``swc_top``. The check
+       response flops of ``make check-floorplan-top``, each flop within
+       60 um of its pin.
+   * - P3
+     - The top's figures disagreed. The split added up to release 1.0's top
+       with four slices, 127.93 mW, not release 1.1's 127.96 mW, and the rule
+       of four times the slice's gain plus about 1 mW did not give the goal
+       of 111.0 mW.
+     - low
+     - The split is given for release 1.0's top, with ECO 1's 0.03 mW beside
+       it, and the goal is derived once. It needs 16.96 mW less than
+       127.96 mW, 16.23 mW from four slices at their goal and 0.73 mW from
+       the top's own logic.
+     - ``goals`` of ``swc_top`` (``power_mw``)
+   * - P4
+     - The first draft of the release 1.2 plan put the keep-out at 456 um
+       from x 1,597 to 2,053 um, which leaves strips of 0.08 to 0.24 um of
+       the true square (a fifth of 2,281.20 um) outside it, and the north
+       band at 435 um where the 1,407 um slices leave 398 um.
+     - low
+     - The plan derives both from the die. The built floorplan already
+       computed the keep-out from the die height, rounded outward to the site
+       grid, and its check holds the keep-out empty.
+     - ``make check-floorplan-top``, checks keep-out free and keep-out
+       blocked
 
 The review found sound the address mapping and its wrap cases, one operation
 per macro and cycle, the die and keep-out arithmetic, the pin counts and
@@ -357,4 +417,11 @@ two-column staging, the reset bypass at each output and the direct use of
 address phase held back by another slave, byte and halfword writes, a ``CTRL``
 write of ``ENABLE`` = 0 directly followed by an ``RF_SLOT`` write, the
 five-cycle hold against the synchronizer's depth, a reset of either clock
-during the ERROR or the hold, and the new output paths inside the block.
+during the ERROR or the hold, and the new output paths inside the block. In
+release 1.2 it found sound a write and a clear of one group at the same edge,
+a flush, a slot invalidation, a refill write while a read looks up the same
+group, each reset alone and in mid-traffic, scan shift and capture with the
+new gates and the change between them, hold on the gate enables (the gate's
+early clock helps hold), the fallback of a superset enable from registered
+state, and the slice's power goal against the expected gains (about 19.5 to
+20 mW).

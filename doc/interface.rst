@@ -10,8 +10,9 @@ observe at these ports and registers, and the outcome wherever two requests can
 meet on one word or resource. The behavior behind them is described in the
 specification (Screech-SWC specification).
 
-This document describes release 1.1, whose ``ID`` reads 0x5357_4302. Section
-Changes from release 1.0 lists what differs from the first release.
+This document describes releases 1.1 and 1.2, whose ``ID`` reads
+0x5357_4302. Section Changes from release 1.0 lists what differs from the
+first release, and section Changes in release 1.2 what differs from 1.1.
 
 
 Ports of swc_top
@@ -764,3 +765,14 @@ Release 1.1 changes only the ``hclk`` logic of the top's registers and the
    * - Abandoning a column, step 4
      - wait five ``hclk`` cycles after the ``RF_SLOT`` write
      - no wait, the hardware holds the flush
+
+
+Changes in release 1.2
+======================
+
+Release 1.2 lowers the power of release 1.1 and changes nothing that you can
+observe. Every port and register behaves as in release 1.1, cycle for cycle,
+and ``ID`` still reads 0x5357_4302, so software cannot tell the two releases
+apart and needs no change. Inside each slice the valid bits and the order bits
+of the write buffer are now clock gated. The pins, their order, the clocks and
+the timing budgets are those of release 1.1.
