@@ -37,19 +37,34 @@ proc port_cone { port_name } {
 # Size down cells on paths with setup slack to spare, keeping the given setup margin on the
 # global route's parasitics, which read pessimistic against the extracted wires. The reset ports'
 # trees are left alone, because their bypass under test_mode is timed only in scan shift, which
-# the flow's constraints do not hold. Sizing down can take hold slack from a neighbour's path, so
-# hold is repaired to the flow's margin afterwards.
+# the flow's constraints do not hold, and so are the cells at the ports, since removing a port
+# buffer fails sign-off. Sizing down can take hold slack from a neighbour's path, so hold is
+# repaired to the flow's margin afterwards.
 proc recover_power { setup_margin reset_ports } {
-  set kept {}
+  set block [ord::get_db_block]
+  set cells {}
   foreach port $reset_ports {
-    foreach inst [port_cone $port] {
-      if { ![$inst isDoNotTouch] } {
-        $inst setDoNotTouch 1
-        lappend kept $inst
-      }
+    lappend cells {*}[port_cone $port]
+  }
+
+  # keep the port buffers, which sign-off asks for at every digital port
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lappend cells [$iterm getInst]
     }
   }
-  puts "recover_power: [llength $kept] cells of the reset trees kept as they are"
+  set kept {}
+  foreach inst $cells {
+    if { ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  puts "recover_power: [llength $kept] cells of the reset trees and at the ports kept as they are"
 
   estimate_parasitics -global_routing
   puts "recover_power: before"
@@ -59,6 +74,10 @@ proc recover_power { setup_margin reset_ports } {
   foreach inst $kept {
     $inst setDoNotTouch 0
   }
+
+  # Smaller drivers come nearer their capacitance limits, which the extracted wires then pass,
+  # so slew and capacitance are repaired with a margin before hold.
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   check_placement -verbose

@@ -19,15 +19,26 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Count the gcells over capacity. The router writes a congestion report only where there are
-# some, and the count goes to a file of its own, which the route target reads.
+# Count the gcells that hold more wires than tracks. The router reports every gcell over the
+# capacity that the layer adjustments leave, but those reserves are kept for pin access, and the
+# detailed router may use them where a gcell has free tracks, as the top's route target allows.
+# The report is written only where there are such gcells, and the count goes to a file of its
+# own, which the route target reads.
 set gcells 0
+set reserved 0
 if { [file exists $report] } {
   set stream [open $report]
-  set gcells [regexp -all -line {^violation type:} [read $stream]]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^violation type:} $line] } {
+      incr reserved
+    }
+    if { [regexp {comment: capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity } {
+      incr gcells
+    }
+  }
   close $stream
 }
 set stream [open $::env(REPORTS_DIR)/5_1_grt_overflow.txt w]
 puts $stream "gcells over capacity: $gcells"
 close $stream
-puts "post_global_route: $gcells gcells over capacity"
+puts "post_global_route: $gcells gcells over capacity, $reserved into the layers' reserves"
