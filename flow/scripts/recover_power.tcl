@@ -75,9 +75,11 @@ proc recover_power { setup_margin reset_ports } {
     $inst setDoNotTouch 0
   }
 
-  # Smaller drivers come nearer their capacitance limits, which the extracted wires then pass,
-  # so slew and capacitance are repaired with a margin before hold.
-  repair_design -slew_margin 10 -cap_margin 10
+  # Smaller drivers come nearer their capacitance limits, and the extracted wires of long nets
+  # read up to 12% over the global route's estimate (a buf_1 at 303.8 fF against its 300 fF
+  # after a 10% margin), so capacitance is repaired with 15% in hand before hold. A 20% margin
+  # on slew and capacitance added enough buffers to overflow a channel mouth at the top.
+  repair_design -slew_margin 10 -cap_margin 15
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   check_placement -verbose

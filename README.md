@@ -108,22 +108,23 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the bench, its coverage and its mutants of the slice and of the ECO level
-`swc_top_eco1` through `signoff run --only lock,design,bench,coverage,mutants`, the lock and
-design checks of release 1.0's top (whose bench runs as the slice's extra bench; its coverage and
-mutants moved to `make signoff` to keep CI near 20 minutes), places the slice, proves the placed
-netlist equal to the RTL, runs `signoff run --early` at all three levels, and holds the placed
-slice and the flow settings to the floorplan and scan targets. CI (`.ci/run`, empty `HOME`)
-passed on a clean clone of `c803cb3` (the clean sign-off of release 1.1 and its recorded figures) in 18 minutes.
+It runs the lock check, the bench, its coverage and its mutants of both levels through
+`signoff run --only lock,design,bench,coverage,mutants`, the proof that every gated register
+holds what release 1.1's would (`make proof-p1`) and its self-test, places the slice, proves the
+placed netlist equal to the RTL, runs `signoff run --early` at both levels, and holds the placed
+slice and the flow settings to the floorplan and scan targets.
 
-`make signoff` rebuilds both levels of release 1.0 from RTL to GDS, applies ECO 1 and builds the
-ECO's top, runs the sign-off command whole at `swc_slice`, `swc_top` and `swc_top_eco1`, and then
-the project's own checks on both tops (scan shift, flat timing with the clock trees over both
-levels, the split of the static drop and the floorplan and chain checks). It fails at the end if
-any level's verdict is FAIL or an own check fails. After a change that moves the recorded
-figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`. `make handoff`
-collects the hand-off views of release 1.1 (the ECO's top with release 1.0's slice; GDS, LEF,
-Liberty and SPEF for each corner, netlist, SDC of each mode and a manifest) in `build/handoff/`,
-and `make handoff-check` reads them back and times every corner in both modes. `make release`
-runs the release bars of release 1.0's levels after `make signoff`. `make model` checks the
-protocol models. `make help` lists the other targets. Builds go to `build/`, which may be a link to a cache folder.
+`make signoff` rebuilds both levels from RTL to GDS, runs the sign-off command whole at
+`swc_slice` and `swc_top`, and then the project's own checks (scan shift, flat timing with the
+clock trees over both levels, the split of the static drop and the floorplan and chain checks).
+It fails at the end if a level's verdict is FAIL or an own check fails. After a change that moves
+the recorded figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`.
+`make release` runs the release bars of both levels after `make signoff`. `make handoff` collects
+the hand-off views of release 1.2 (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of
+each mode and a manifest) in `build/handoff/`, and `make handoff-check` reads them back and times
+every corner in both modes. `make power-split-slice power-split-top` split a sign-off run's power
+by unit, class and register group. `make model` checks the protocol models.
+`make rebuild-release RELEASE=1.0` (or `1.1`) unpacks that release's commit into
+`build/release-1.0` and runs its own `make signoff handoff handoff-check` there; release 1.0 is
+commit `8eff78a` and release 1.1 is `30170b2`. `make help` lists the other targets. Builds go to
+`build/`, which may be a link to a cache folder.
