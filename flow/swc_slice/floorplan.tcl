@@ -65,11 +65,14 @@ set die_width [expr { ceil((2 * $margin_x + $channel + $macro_width) / 5.0) * 5.
 set core_sites [expr { int(($die_width - 2 * $margin_x) / $site_width) }]
 set core_width [expr { $core_sites * $site_width }]
 
-# Height: macros and scanned cells at 52% of the core
-set utilization 0.52
-set core_rows [expr { int(ceil(($macro_area + $cell_area) / $utilization / $core_width / $row_height)) }]
+# Height: the outline frozen at the RTL freeze, which 52% of the core gave the netlist then. The
+# netlist of a later release keeps it, and its utilization is printed for the floorplan check.
+set die_height 1407.0
+if { $die_width != 875.0 } {
+  error "floorplan: the macro column gives a die $die_width um wide, not the frozen 875 um"
+}
+set core_rows [expr { int(floor(($die_height - 2 * $margin_y) / $row_height)) }]
 set core_height [expr { $core_rows * $row_height }]
-set die_height [expr { ceil($core_height + 2 * $margin_y) }]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr { $margin_x + $core_width }] \
