@@ -85,7 +85,7 @@ define clock_tree_expect
 		cat $(CLOCK_TREE_SELFTEST)/$(1).out; \
 		echo "clock-tree-selftest: $(1) gave exit $$status, or no line matches '$(3)'"; exit 1; \
 	fi; \
-	grep -E '$(3)' $(CLOCK_TREE_SELFTEST)/$(1).out | head -n 1
+	grep -m 1 -E '$(3)' $(CLOCK_TREE_SELFTEST)/$(1).out
 endef
 
 clock-tree-selftest:

@@ -68,7 +68,7 @@ define flat_expect
 	if ! grep -q -E '$(2)' $(FLAT)/selftest/$(1).log; then \
 	grep '^flat-timing:' $(FLAT)/selftest/$(1).log; \
 	echo "flat-timing-selftest: $(1) failed without a line matching '$(2)'"; exit 1; fi; \
-	grep -E '$(2)' $(FLAT)/selftest/$(1).log | head -n 1
+	grep -m 1 -E '$(2)' $(FLAT)/selftest/$(1).log
 endef
 
 flat-timing-selftest: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(PLATFORM_READY)

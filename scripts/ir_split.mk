@@ -34,7 +34,7 @@ define ir_expect
 	> $(IR_SELFTEST)/$(1).out 2>&1; status=$$?; \
 	if [ $$status -ne $(2) ] || ! grep -q -E '$(3)' $(IR_SELFTEST)/$(1).out; then cat $(IR_SELFTEST)/$(1).out; \
 	echo "check-ir-selftest: $(1) gave exit $$status, or no line matches '$(3)'"; exit 1; fi; \
-	grep -E '$(3)' $(IR_SELFTEST)/$(1).out | head -n 1
+	grep -m 1 -E '$(3)' $(IR_SELFTEST)/$(1).out
 endef
 
 check-ir-selftest:

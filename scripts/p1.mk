@@ -32,7 +32,7 @@ define p1_expect
 		cat $(P1)/selftest/$(1).out; \
 		echo "proof-p1-selftest: $(1) gave exit $$status, or no line matches '$(2)'"; exit 1; \
 	fi
-@grep -E '$(2)' $(P1)/selftest/$(1).out | head -n 1 | sed 's/^/    /'
+@grep -m 1 -E '$(2)' $(P1)/selftest/$(1).out | sed 's/^/    /'
 endef
 
 proof-p1-selftest:

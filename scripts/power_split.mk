@@ -37,7 +37,7 @@ define power_expect
 @$(call power_split,$(4)) > $(POWER_SELFTEST)/$(1).out 2>&1; status=$$?; \
 	if [ $$status -ne $(2) ] || ! grep -q -E '$(3)' $(POWER_SELFTEST)/$(1).out; then cat $(POWER_SELFTEST)/$(1).out; \
 	echo "power-split-selftest: $(1) gave exit $$status, or no line matches '$(3)'"; exit 1; fi; \
-	grep -E '$(3)' $(POWER_SELFTEST)/$(1).out | head -n 1
+	grep -m 1 -E '$(3)' $(POWER_SELFTEST)/$(1).out
 endef
 
 power-split-selftest:
