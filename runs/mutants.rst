@@ -415,3 +415,104 @@ At ``--seed 2`` the ECO's survivors are those of release 1.0 after the new check
 slice 2 and ``holding_replay_count`` never reset, and write-buffer entries 9 and 10 with their
 age and ordering logic, each named with its reason in the section above. The ECO's own logic
 produced no survivor in either draw, and the figure stays below the bar of 26 over all modules.
+
+Release 1.2
+-----------
+
+Release 1.2 adds clock gates to the slice's valid array and order bits, and its bench is release
+1.1's, unchanged. The default draw comes from the sign-off run signoff-full-8 at ``5e379c8``, and
+``--seed 2`` from ``signoff run signoff/LEVEL.toml -j 4 --only lock,design,mutants --seed 2``
+on the same commit (runs mutants-s2-slice-12 and mutants-s2-top-12). Release 1.1's figures are
+those of the sections above, with the slice's own bench and the ECO level as release 1.1's top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw, own bench
+     - Release 1.1
+     - Release 1.2
+   * - Slice, default draw, all modules
+     - 30 of 30
+     - 29 of 30
+   * - Slice, default draw, control logic
+     - 19 of 20
+     - 19 of 20
+   * - Slice, ``--seed 2``, all modules
+     - 29 of 30
+     - 28 of 30
+   * - Slice, ``--seed 2``, control logic
+     - 20 of 20
+     - 19 of 20
+   * - Top, default draw, all modules
+     - 28 of 30
+     - 28 of 30
+   * - Top, default draw, control logic
+     - 19 of 20
+     - 19 of 20
+   * - Top, ``--seed 2``, all modules
+     - 21 of 30
+     - 22 of 30
+   * - Top, ``--seed 2``, control logic
+     - 18 of 20
+     - 17 of 20
+
+The default draws meet both bars at both levels. At ``--seed 2`` the top misses the bar of 26 over
+all modules, as release 1.1's did. The drawn mutants differ from release 1.1's, because the
+valid array's RTL changed, so the rows compare bars, not the same mutants.
+
+Survivors at the slice:
+
+* Default draw, all modules: ``swc_clock_gate``'s clock inverted at the gate of valid group 13
+  (``rtl/swc_clock_gate.sv:10``). The group's 32 bits then load at the falling ``vclk`` edge, half
+  a cycle before the rising edge at which they would load, with the same data, since their inputs
+  come from registers of the rising edge. No run of the bench shows a difference. The gate's
+  enable is proved by ``make proof-p1``, which does not cover the clock pin.
+* Default draw, control logic: ``ok_e2`` never reset (``rtl/swc_slice.sv:190``), as in release
+  1.1.
+* ``--seed 2``, all modules: ``word_second`` never reset (``rtl/swc_slice.sv:228``), as in
+  release 1.1.
+* ``--seed 2``, all modules: ``valid_bits`` never reset (``rtl/swc_valid_array.sv:76``). The bits
+  then keep their values through a ``vclk`` reset, until beat 0 of the slot's next column clears
+  its groups. No run reads a slot after a reset in mid-traffic before that slot is refilled, so
+  no run shows the mutant. A run that does would catch it. The reset of the valid bits is the
+  same in release 1.1, so this is a weakness of the bench, not of the clock gates, and it stays
+  listed while the bench is locked.
+* ``--seed 2``, control logic: ``inv_valid`` stuck at 1 in the clear decode
+  (``rtl/swc_valid_array.sv:27``), which clears a group whenever ``inv_slot`` names it. The
+  top's bench, an extra bench of the slice's sign-off, catches it (run ``regs``), and the slice's
+  own bench does not, so it counts as a survivor of the own bench. It changes the next state of
+  the bits as well as the gate's enable, so it is not a mutant of the enable alone.
+
+The slice's control draw had one mutant set aside in each draw, the write decode of a group
+enable stuck at 1 (``rtl/swc_valid_array.sv:61``), which the sign-off command proved
+equivalent, since an open gate reloads the bits' own value. The top's ``--seed 2`` control draw
+had one set aside by the command's rule on idle pins. No mutant of either level ended with an
+undecided proof, so no enable survivor stands beside the P1 proof, which proves all 33 gates of
+the design against release 1.1 (``make proof-p1``). The two survivors in the clear decode,
+above and below, change the bits' next state as well as the enable, which the P1 proof does not
+judge, since it compares the design with release 1.1 and not with a mutant.
+
+The top's default draw leaves the three survivors of release 1.1's ECO level, named in section
+ECO 1 at the top: ``age[33]`` (entry 5, bit 3) stuck at 0 in slice 0, ``over_threshold`` of
+slice 1 stuck at 0, and in control logic bit 2 of the age step inverted in slice 3.
+
+Survivors at the top with ``--seed 2``, all reached by no legal traffic through the top's ports,
+by the reasoning of the sections above and not by proof:
+
+* ``read_x`` of slice 2 and ``holding_replay_count`` never reset, survivors 0 and 6 of release
+  1.1's draw (section The release draw at the top).
+* Write-buffer entries that the top never loads: bit 9 of entry 10's word inverted in slice 2,
+  ``entry_valid[9]`` stuck at 1 in the candidate of slice 3, ``older[23]`` (entries 1 and 11)
+  stuck at 0 and ``older[141]`` (entries 11 and 9) inverted in slice 2, and in control logic bit
+  3 of entry 7's age step stuck at 1 in slice 2.
+* The age step of slice 1 with bit 0 of its constant inverted, the select of slice 1 with a
+  constant 0 inverted to 1, and in control logic the age-limit compare of slice 3 inverted. The
+  sign-off command names no entry for these three, and the mutated netlist was not read to find
+  it, so whether they act only on entries 7 to 11 was not settled.
+* In control logic, the slot compare of the invalidation clear stuck at 0 in slice 2
+  (``rtl/swc_valid_array.sv:27``). It stops invalidations from clearing slice 2's groups, so a
+  read of a word after its slot's invalidation and before its rewrite returns stale data instead
+  of waiting. The slice's own bench catches the same change (run ``mix``), and the top's bench at
+  this draw does not, so it is a weakness of the top's bench. It changes the bits' next state as
+  well as the gate's enable.
