@@ -48,3 +48,18 @@ swc_slice,signoff-full-6,6_final,0.209,0.000,0.036,0,0,1231100,30170b2,release_1
 swc_top,signoff-full-6,6_final,0.715,0.000,0.096,0,0,8326200,30170b2,release_1_1.rst
 swc_top_eco1,signoff-full-6,6_final,0.715,0.000,0.115,0,0,8326200,30170b2,release_1_1.rst
 swc_top_eco1,release-2,6_final,0.715,0.000,0.115,0,0,8326200,30170b2,release_1_1.rst
+swc_slice,signoff-base-12,6_final,0.209,0.000,0.036,0,0,1231100,36632bf,release_1_2.rst
+swc_top,signoff-base-12,6_final,0.299,0.000,0.099,0,0,8326200,36632bf,release_1_2.rst
+swc_slice,power-probe-1,6_final,,,,,,,e4e94b8,release_1_2.rst
+swc_slice,power-probe-2,6_final,,,,,,,8903e92,release_1_2.rst
+swc_slice,power-probe-3,6_final,0.236,,0.033,,,,95e4ff6,release_1_2.rst
+swc_slice,power-probe-5,6_final,0.236,,0.033,,,,b009808,release_1_2.rst
+swc_top,join-trial,global_route,,,,,,,,release_1_2.rst
+swc_slice,signoff-full-7,6_final,0.272,0.000,0.046,0,0,1231100,df70c20,release_1_2.rst
+swc_top,signoff-full-7,6_final,1.019,0.000,0.027,0,0,8326200,df70c20,release_1_2.rst
+swc_slice,mutants-s2-slice-12,bench,,,,,,,5e379c8,mutants.rst
+swc_top,mutants-s2-top-12,bench,,,,,,,5e379c8,mutants.rst
+swc_slice,signoff-full-8,6_final,0.272,0.000,0.046,0,0,1231100,5e379c8,release_1_2.rst
+swc_top,signoff-full-8,6_final,1.019,0.000,0.027,0,0,8326200,5e379c8,release_1_2.rst
+swc_slice,baseline-2,6_final,0.209,0.000,0.036,,,1231100,36632bf,release_1_2.rst
+swc_top,baseline-2,6_final,0.299,0.000,0.099,,,8326200,36632bf,release_1_2.rst
