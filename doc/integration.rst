@@ -11,65 +11,61 @@ derived in the specification (Screech-SWC specification), section Floorplan,
 and the ports and registers are specified in the interface document
 (Screech-SWC ports and registers).
 
-These notes describe release 1.1, commit ``30170b2``: release 1.0 with ECO 1,
-which changes the top's AHB register unit only (the specification, section
-Release 1.1 (ECO 1)). A clean clone of it gave SIGNOFF PASS at ``swc_slice``,
-at release 1.0's ``swc_top`` and at the ECO level ``swc_top_eco1`` in run
-signoff-full-6 (``make signoff``, with the project's own checks on both tops),
-and its hand-off views were written and read back there (release 1.1 record).
-The figures in these notes come from signoff-full-6 unless another run is named.
-Release 1.0's own figures are in its record.
+These notes describe release 1.2, commit ``5e379c8``: release 1.1 respun for
+lower power (the specification, section Release 1.2 (power recovery)). A clean
+clone of it gave SIGNOFF PASS at ``swc_slice`` and ``swc_top`` in run
+signoff-full-8 (``make signoff``, with the project's own checks), passed the
+release bars of both levels in run release-3 (``make release``), and its
+hand-off views were written and read back there (release 1.2 record). The
+figures in these notes come from signoff-full-8 unless another run is named.
+The figures of releases 1.0 and 1.1 are in their records.
 
-.. list-table:: Sign-off figures, signoff-full-6
+.. list-table:: Sign-off figures, signoff-full-8
    :header-rows: 1
-   :widths: 30 18 18 18 16
+   :widths: 34 22 22 22
 
    * - Figure
      - ``swc_slice``
-     - ``swc_top`` (1.0)
-     - ``swc_top_eco1`` (1.1)
-     - Flat, 1.1
+     - ``swc_top``
+     - Flat
    * - Worst setup slack, both modes, three corners
-     - +0.209 ns
-     - +0.715 ns, slices as views
-     - +0.715 ns, slices as views
-     - +0.822 ns (slow, ``func``)
+     - +0.272 ns
+     - +1.019 ns, slices as views
+     - +1.043 ns (slow, ``func``)
    * - Worst hold slack
-     - +0.036 ns
-     - +0.096 ns
-     - +0.115 ns
-     - +0.057 ns (fast)
+     - +0.046 ns
+     - +0.027 ns
+     - +0.030 ns (fast)
    * - Power on the workload run
-     - 25.06 mW
-     - 127.93 mW, slices included
-     - 127.96 mW, slices included
+     - 18.75 mW (1.1: 25.06 mW)
+     - 102.71 mW, slices included (1.1: 127.96 mW)
      -
    * - DRC markers, LVS
      - 0, pass
      - 0, pass, slices and SRAMs as black boxes
-     - 0, pass, slices and SRAMs as black boxes
      -
 
-What changes for you from release 1.0: the register behaviour (an ERROR
-response from this slave, a held flush, ``ID`` 0x5357_4302; section DMA and
-software), the timing of ``ahb_hreadyout`` and ``ahb_hresp`` (section Port
-budgets), the top's chain 0 (section Scan), and every view of the top (section
-Hand-off views). Ports, pins, outline, abstract shapes, clocks and the slice
-are the same.
+What changes for you from release 1.1 is the power and the views. The ports,
+pins, pin order, outlines, abstract shapes, clocks, modes, registers and
+function are those of release 1.1, and ``ID`` still reads 0x5357_4302. Every
+view of both levels is new, because the slice has new clock gates and both
+levels were built again from RTL (section Hand-off views). The slice's clock
+reaches its registers about 0.55 ns earlier, so the top's tree is balanced to
+the new latency and the slice views of release 1.1 must not be used with the
+top of release 1.2 (section Clocks).
 
 
 Hand-off views
 ==============
 
-``make handoff`` collects the views of release 1.1 in ``build/handoff/``: the
-top's views from the ECO's layout (``build/swc_top_eco1/flow``) with its
-constraints, and the slice's views of release 1.0, which ECO 1 leaves
-unchanged. ``make handoff HANDOFF_RELEASE=1.0`` still collects release 1.0.
+``make handoff`` collects the views of release 1.2 in ``build/handoff/`` from
+the routed layouts of both levels and their constraints. Releases 1.0 and 1.1
+are handed off from builds of their own commits (``make rebuild-release``).
 ``make handoff-check`` reads each view once: LEF and Liberty into the OpenROAD
 database and timer, the netlist with its SPEF and SDC into the timer, and the
 GDS into KLayout. It times each level at the slow, typical and fast corners in
-both modes, twelve sessions in all, and for release 1.1 fails unless
-``ahb_hreadyout`` and ``ahb_hresp`` have timed paths. It also recomputes the
+both modes, twelve sessions in all, and fails unless ``ahb_hreadyout`` and
+``ahb_hresp`` have timed paths. It also recomputes the
 PLL keep-out from the top's LEF size and fails if any obstruction of the
 abstract lies in it. The views are flat in ``build/handoff/`` as
 ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL.v``, ``LEVEL_CORNER.lib``,
@@ -81,11 +77,12 @@ the sign-off command. The slow and fast SPEF scale the flow's extraction rules
 by 1.12 and 0.88 in capacitance, as the sign-off does, and leave resistance
 unscaled.
 
-From release 1.0 to 1.1 every top view changes and no slice view does (the
-slice's SPEF differ only in their date line). The top's LEF differs only in the
-antenna areas of the ``ahb_hreadyout`` and ``ahb_hresp`` pins: size, pin shapes
-and obstructions are the same, so a floorplan built on release 1.0's abstract
-stands.
+From release 1.1 to 1.2 every view of both levels changes. Against release
+1.1 built again from RTL (commit ``36632bf``, the baseline of the release 1.2
+record), the slice's LEF differs only in the antenna figures of its pins, and
+the top's pins and outline in the final DEF are the same, so a floorplan built
+on release 1.1's abstracts stands. The Liberty views carry the new clock latency
+of each level, and the netlists, GDS and SPEF are those of the new layouts.
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +218,8 @@ north-pins-check`` fails if the committed table differs from the DEF.
 The floorplan check (``make check-floorplan-top``) holds the lane order on the
 placed DEF. It fails unless ``ms_rsp_data`` rises from west to east, the 128
 pins of each lane lie over their own slice and the request pins lie between
-lanes 1 and 2. It passed with every other floorplan item (11 of 11) in
-signoff-full-4.
+lanes 1 and 2. It passed with every other floorplan item (12 of 12) in
+signoff-full-8.
 
 Other edges
 -----------
@@ -312,10 +309,10 @@ The budget column is the margin of the SRAM read in the specification, section
 Timing budgets. It is 8.17 ns less the slow clock-to-output of 5.29 ns (5.55 ns
 with 5% derate) and about 0.4 ns of parity select and setup. The specification
 gives no separate budget for the address and write paths, which the table holds
-to the 8.17 ns of their cycle. In the release run the worst read path has
-+1.141 ns of slack, at ``u_sram_b0_h1``, and the worst input path +0.959 ns,
-into the data pins of ``u_sram_b1_h0``. ``make macro-paths`` on the slice's
-sign-off of the release run wrote the committed table unchanged.
+to the 8.17 ns of their cycle. In signoff-full-8 the worst read path has
++0.949 ns of slack, at ``u_sram_b1_h1``, and the worst input path +0.932 ns,
+into the data pins of ``u_sram_b1_h0``. ``make macro-paths`` wrote the
+committed table from the slice's sign-off in signoff-full-8.
 
 
 Clocks
@@ -355,9 +352,12 @@ that channel and clocks the top's registers, the staging macros and the four
 slice clock pins from it. A slice's ``vclk`` pin is the west end of its north
 edge, and each slice has its own tree from that pin with its skew bounded to
 0.2 ns. The top tree is balanced to the pin-to-register latency in the slices'
-timing views, so the slice pins are clocked about 1.5 ns before the top's
-registers (top routing record). Use the slice views and the top of one build,
-because the top's tree was balanced to the latency in those views.
+timing views, so the slice pins are clocked about 1.6 ns before the top's
+registers (``make clock-tree-top`` on signoff-full-8). Use the slice views and
+the top of one build, because the top's tree was balanced to the latency in
+those views. In release 1.2 the slice's own tree is 0.55 ns shorter than in
+release 1.1, because 1,978 of its 2,513 flops now sit behind 45 clock gates, so
+the top's registers are clocked earlier too (release 1.2 record).
 
 .. list-table:: Clock figures, slow corner unless stated
    :header-rows: 1
@@ -366,27 +366,33 @@ because the top's tree was balanced to the latency in those views.
    * - Figure
      - Value
      - Run
-   * - Slice tree, skew and insertion delay
-     - 0.158 ns, 2.01 ns
-     - slice sign-off in signoff-full-4
+   * - Slice tree, skew and mean insertion delay at the flops
+     - 0.152 ns, 1.571 ns
+     - ``make clock-tree-slice`` on signoff-full-8
    * - ``vclk`` trunk delay
      - 1.04 ns
-     - top routing record, ``make route-top``
+     - top routing record of release 1.0, not measured again
    * - ``vclk`` insertion delay at every register of both levels
-     - 3.455 to 3.897 ns, mean 3.560 ns
-     - ``make flat-timing`` in signoff-full-4
+     - 2.971 to 3.969 ns, mean 3.110 ns
+     - ``make flat-timing`` in signoff-full-8
    * - Mean insertion delay, top's registers and slices' registers
-     - 3.722 ns and 3.534 ns
+     - 3.185 ns and 3.098 ns
      - same
    * - ``vclk`` skew over every register of both levels
-     - 0.441 ns, 0.211 ns at fast
-     - ``make flat-timing`` in signoff-full-4
+     - 0.998 ns, 0.645 ns at fast
+     - same
    * - ``hclk`` tree
-     - 25 buffers, 36 ps of skew
-     - top routing record, ``make route-top``
+     - 9 buffers and 17 inverters, 18 ps of skew
+     - ``make clock-tree-top`` on signoff-full-8
+
+The ``vclk`` skew over both levels comes from eleven top flops that sample the
+slices' buffer flags (``u_refill.free_seen``, ``u_refill.empty_seen`` and
+``u_distributor.req_slot``), which the tree clocks 3.93 to 3.97 ns after the
+pin. The other 1,629 top flops lie between 2.994 and 3.4 ns, and the slices'
+flops between 2.971 and 3.189 ns. Sign-off's clock checks pass with this skew.
 
 The flat figures leave out the SRAMs, whose clock pins are reached earlier,
-2.3 to 3.3 ns at the slow corner (the specification, section Clocking).
+2.77 to 2.91 ns at the slow corner in signoff-full-8 (``make flat-timing``).
 
 
 Port budgets
@@ -420,7 +426,7 @@ in the specification, section Timing budgets.
      - 0
      - 3.97 ns
    * - AHB-Lite responses
-     - ``ahb_hreadyout``, ``ahb_hresp`` out (release 1.1)
+     - ``ahb_hreadyout``, ``ahb_hresp`` out (since release 1.1)
      - ``hclk``
      - 8.0 ns
      - 0
@@ -438,14 +444,15 @@ in the specification, section Timing budgets.
      - 0
      -
 
-In release 1.1 ``ahb_hreadyout`` returns to every slave as ``HREADY`` through
-your fabric's multiplexor in the same cycle, so the block drives both response
-outputs straight from flops placed beside their pins on the west edge, and
-leaves you 8.0 ns of the 10 ns period. The
-hand-off check at ``30170b2`` measured, from the ``hclk`` pin with the hand-off SPEF,
-``ahb_hreadyout`` at 1.704 ns (slack +0.842 ns) and ``ahb_hresp`` at 1.418 ns (+1.128 ns) at the
-slow corner, 1.030 and 0.867 ns at typical, and 0.653 and 0.559 ns at fast; the shortest is
-0.497 ns (``ahb_hresp``, fast). The release 1.1 record gives the full table.
+Since release 1.1 ``ahb_hreadyout`` returns to every slave as ``HREADY``
+through your fabric's multiplexor in the same cycle, so the block drives both
+response outputs straight from flops placed beside their pins on the west edge,
+and leaves you 8.0 ns of the 10 ns period. The hand-off check of release 1.2
+measured, from the ``hclk`` pin with the hand-off SPEF, ``ahb_hreadyout`` at
+1.151 ns (slack +1.157 ns) and ``ahb_hresp`` at 1.147 ns (+1.161 ns) at the
+slow corner, 0.715 and 0.713 ns at typical, and 0.467 and 0.463 ns at fast. The
+shortest is 0.417 ns (``ahb_hresp``, fast). The release 1.2 record gives the
+full table.
 
 The budgets count from the mean arrival of the clock at the registers of the
 level that is timed, not from the clock pin. In the constraints this is a
@@ -519,7 +526,7 @@ No cell, wire, supply strap or pin of the block is in the keep-out. The
 lowest TopMetal2 straps of each supply net stop at its guard band. Nothing of
 the block may cross it, so you must not join the two parts of a split strap
 across it, nor route a wire to the block's pins through it. The floorplan check
-found it empty and blocked on the placed DEF in signoff-full-4. The top's
+found it empty and blocked on the placed DEF in signoff-full-8. The top's
 hand-off abstract leaves the keep-out free of obstructions on every layer, so
 that the PLL can be placed in it.
 
@@ -554,10 +561,10 @@ The static drop figures rest on one assumption. The sign-off command feeds
 each level's supply net at every pin shape on its top layer as an ideal source,
 TopMetal1 for the slice and TopMetal2 for the top. A strap that your grid feeds
 at a few points only, or from its ends, will drop more than these figures say.
-They were computed at the power of each level's workload run (slice 25.06 mW,
-top 127.9 mW with the slices), in signoff-full-4 at commit ``8eff78a``.
+They were computed at the power of each level's workload run (slice 18.75 mW,
+top 102.71 mW with the slices), in signoff-full-8 at commit ``5e379c8``.
 
-.. list-table:: Static drop, signoff-full-4
+.. list-table:: Static drop, signoff-full-8
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -566,13 +573,13 @@ top 127.9 mW with the slices), in signoff-full-4 at commit ``8eff78a``.
      - ``swc_top``, limit 1%
      - Together, limit 3%
    * - ``VDD``
-     - 0.090%
-     - 0.189%
-     - 0.279%
+     - 0.080%
+     - 0.221%
+     - 0.300%
    * - ``VSS``
-     - 0.066%
-     - 0.164%
-     - 0.229%
+     - 0.076%
+     - 0.205%
+     - 0.281%
 
 Current density was not judged.
 
@@ -594,8 +601,8 @@ What you must not change
 Known limits of the hand-off
 ============================
 
-* The figures are those of signoff-full-6 at ``30170b2``; release 1.0's are
-  in its record.
+* The figures are those of signoff-full-8 at ``5e379c8``. Those of releases
+  1.0 and 1.1 are in their records.
 * The static drop leaves out the package, the bump map and your chip grid,
   because every top-layer pin shape is an ideal source.
 * DRC ran the kit's main rules at both levels and left out its extra rules,
@@ -608,12 +615,12 @@ Known limits of the hand-off
 * The slice's abstract states the antenna areas of all 238 signal pins (gate
   area on the 102 inputs and diffusion area on all), and the slice places a
   diode beside each input pin. The top's flow adds a diode at any slice pin
-  whose abstract states no areas. In the build read for these notes it found
-  them at all 952 slice pins and added none. The sign-off antenna check of the
+  whose abstract states no areas. In signoff-full-8 it found them at all 952
+  slice pins and added none. The sign-off antenna check of the
   top reads the slices as abstracts. ``make antenna-strict`` runs the kit's
   antenna deck in a stricter form on the merged top GDS. It found no gate over
-  the limit of 200 (worst ratio 199.89, worst slice-edge net 197.02; strict
-  antenna record).
+  the limit of 200 in release 1.2 (worst ratio 199.65, on a gate inside every
+  slice, and 199.29 at the top; release 1.2 record).
 * The timing views are abstracts of the routed slice and top. The top's flow
   and its sign-off timed the slices through the views of ``make slice-views``,
   which are timed on the flow's own extraction, while sign-off uses larger
@@ -681,12 +688,11 @@ disabled. A chain has a lockup latch wherever it changes clock.
 
 Chain ``2+2s+j`` enters slice ``s`` at ``scan_in[j]`` and leaves it at
 ``scan_out[j]``. The chains are stitched by location after the first global
-placement, so their lengths follow the layout. In signoff-full-4 each top chain
-held 869 flops, with one lockup latch, and the slice chains held 1,256 and
-1,257 flops. In release 1.1 the six flops of ECO 1 are stitched into the
-``hclk`` part of top chain 0, which holds 875 flops, and chain 1 keeps 869.
-The scan shift simulation passed a pattern through all ten chains on the final
-netlists of each release with no mismatch.
+placement, so their lengths follow the layout. In signoff-full-8 each top chain
+held 872 flops, chain 0 with one lockup latch, and the slice chains held 1,256
+and 1,257 flops. The clock gates of release 1.2 add no flop to a chain and pass
+the clock while ``scan_en`` is 1. The scan shift simulation passed a pattern
+through all ten chains on the final netlists with no mismatch.
 
 
 DMA and software
@@ -699,7 +705,7 @@ clearing ``ENABLE``, flushing and setting ``ENABLE`` again. The exact rules and
 sequences are in the interface document, sections DMA rules and Software
 sequences.
 
-Release 1.1 enforces two rules that release 1.0 left to software. A word
+Since release 1.1 the block enforces two rules that release 1.0 left to software. A word
 write to ``RF_SLOT`` while ``CTRL.ENABLE`` or ``STATUS.FLUSH_BUSY`` reads 1
 leaves ``RF_SLOT`` unchanged and gets the two-cycle AHB-Lite ERROR response, so
 your fabric and bus master must accept ERROR from this slave. A flush written
