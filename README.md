@@ -1,6 +1,6 @@
 # Screech-SWC
 
-Release 1.1, commit `30170b2`. Screech-SWC is the search-window reference cache of a 1080p30
+Release 1.2, commit `5e379c8`. Screech-SWC is the search-window reference cache of a 1080p30
 H.264 encoder's motion search, on IHP SG13G2 at 118.8 MHz. It holds a window of 128 rows by 256
 columns of 8-bit luma in 16 single-port 256x64 SRAMs spread over four identical hardened slices
 (`swc_slice`), and returns four consecutive rows of a 16-pixel segment (512 bits) per request,
@@ -8,89 +8,96 @@ eight `vclk` edges after acceptance. The top level (`swc_top`) issues each reque
 slices, rotates their rows into order, stages refill data from the reference DMA in two more
 SRAMs, and holds the AHB-Lite registers on `hclk`.
 
-![Routed top level of release 1.1: four slices under the north band, staging SRAMs south-west, the empty PLL keep-out south](doc/images/swc_top_eco1.png)
+![Routed top level of release 1.2: four slices under the north band, staging SRAMs south-west, the empty PLL keep-out south](doc/images/swc_top.png)
 
 The specification is `doc/plan.rst`, the ports, registers and collision rules are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the hand-off notes are
 `doc/integration.rst`. Run records are in `runs/` (`runs/runs.csv` lists every run), and the
-open items are in `signoff/pending`.
+open items are in `tb/pending`, the open-item list that the sign-off command reads.
 
 ## Status
 
-**Release 1.1 is commit `30170b2`.** It is release 1.0 with ECO 1, a change of the top's AHB
-register unit made as an ECO on release 1.0's routed top database (the plan, section Release 1.1
-(ECO 1)). A clean clone of `30170b2`, with an empty build folder, gave SIGNOFF PASS at all three
-levels in `make signoff SIGNOFF_ARGS=--record` (run signoff-full-6, 127 minutes: `swc_slice` 29
-passed, `swc_top` of release 1.0 30 passed, `swc_top_eco1` 31 passed), and the project's own
-checks passed on both tops. `signoff run signoff/swc_top_eco1.toml --release` then gave SIGNOFF PASS with the release bars and nothing open (run release-2, 32 passed). `make model` passed its 21 protocol checks there, and
-`make handoff handoff-check` read all 23 hand-off files of release 1.1 and timed both levels at every corner in both modes. The record is `runs/release_1_1.rst`; the figures below come from signoff-full-6
-unless another run is named. `runs/signoff.csv` holds the recorded figures of all three levels.
+**Release 1.2 is commit `5e379c8`.** It is release 1.1 respun for lower power, with the
+function of release 1.1 unchanged at every port and register (the plan, section Release 1.2
+(power recovery)). A clean clone of `5e379c8`, with an empty build folder, gave SIGNOFF PASS at
+both levels in `make signoff SIGNOFF_ARGS=--record` (run signoff-full-8, 40 minutes:
+`swc_slice` 29 passed, `swc_top` 30 passed, the power goals met), and the project's
+own checks passed. `make release` then passed the release bars of both levels with nothing open (run release-3, 30 minutes: `swc_slice` 30 passed, `swc_top` 31 passed). `make handoff handoff-check` read all 23 hand-off files of release 1.2 and timed both levels at every corner in both modes, and `make model` passed its 21 protocol checks. The record is
+`runs/release_1_2.rst`; the figures below come from signoff-full-8 unless another run is named.
+`runs/signoff.csv` holds the recorded figures of both levels. The commits after `5e379c8` change
+only documents and run records, none of them an input of a build stage.
 
-What release 1.1 changes, and nothing else (no port, pin, clock, memory, slice or `vclk`
-register):
+What release 1.2 changes from 1.1, and nothing else (no port, pin, pin order, register, clock,
+memory or outline; `ID` still reads 0x5357_4302):
 
-- A word write to `RF_SLOT` while `CTRL.ENABLE` or `STATUS.FLUSH_BUSY` reads 1 leaves `RF_SLOT`
-  unchanged and gets the two-cycle AHB-Lite ERROR response. `ahb_hreadyout` and `ahb_hresp`,
-  constant in 1.0, now come from flops beside their west pins, with an 8.0 ns output budget.
-- A flush written within five `hclk` cycles after an accepted `RF_SLOT` write is held until the
-  fifth cycle; `FLUSH_BUSY` reads 1 from the write on.
-- `ID` reads 0x5357_4302.
+- The slice's 1,024 valid bits are clocked through 32 clock gates, one per column group of 32
+  bits, each opened by the exact decode of a write or a clear of its group, and the write
+  buffer's 66 order bits through one gate opened by a refill write. `make proof-p1` proves, gate
+  by gate, that release 1.1's next state equals the present value whenever a gate is closed.
+- The flow's own timing mode no longer checks setup from `scan_en`, which sign-off holds
+  constant in each mode; the slice's cells are sized down after global route where setup slack
+  is to spare (power recovery); the top's response flops are placed beside their west pins by
+  the placement scripts.
+- Release 1.1 is now built from RTL: ECO 1's changes stand in `rtl/`, `tb/` and
+  `constraints/`, and the two levels are `swc_slice` and `swc_top`.
 
-Release 1.0 is still built and signed off by the same `make signoff`: its RTL stands locked in
-`rtl/`, its bench, constraints and flow are unchanged, and the levels `swc_slice` and `swc_top`
-rebuild it. ECO 1 is `eco/` (patches of the RTL, the bench and the constraints, which make
-applies to a copy under `build/swc_top_eco1/src`, and the round's scripts), `make eco-final`
-builds the ECO's top, and `signoff/swc_top_eco1.toml` is its sign-off level. `make handoff`
-collects release 1.1, and `make handoff HANDOFF_RELEASE=1.0` release 1.0.
-
-The picture above is the routed top of release 1.1, drawn by `make pictures`.
+Slice power falls from 25.06 to 18.75 mW and the top's, with its four slices, from 127.96 to
+102.71 mW on the workload run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, response cycles per 485-cycle macroblock | at least 448 | 469 at `WB_ENTRIES` 12 (and 469 at 8) | bench `workload`, `goals` of the top and the ECO level; `make throughput-wb8` at the RTL freeze (runs/rtl_freeze.rst) |
+| Throughput, response cycles per 485-cycle macroblock | at least 448 | 469 at `WB_ENTRIES` 12 | bench `workload` and `goals` of `swc_top`, signoff-full-8 |
 | Read latency without refill contention | at most 8 `vclk` edges | 8 | bench `latency`, same |
-| `vclk` 118.8 MHz, setup at slow with 5% OCV, both modes | slack at least 0 | slice +0.209 ns; top +0.715 ns in 1.0 and 1.1 (slices as views); flat +0.948 ns in 1.0, +0.822 ns in 1.1 | signoff-full-6, `make flat-timing flat-timing-eco1` in it |
-| Hold at slow and fast, both modes | slack at least 0 | slice +0.036 ns; top +0.096 ns in 1.0, +0.115 ns in 1.1; flat +0.057 ns in both | same |
-| `hclk` 100 MHz | slack at least 0 | passed in the top's slack check of both releases | signoff-full-6 |
-| `ahb_hreadyout`, `ahb_hresp` (1.1) | 8.0 ns outside, 1.7 ns inside | `ahb_hreadyout` 1.704 ns and `ahb_hresp` 1.418 ns from the `hclk` pin at slow; slack +0.842 and +1.128 ns against the budget, which counts from the mean `hclk` arrival | `slack` of `swc_top_eco1` in signoff-full-6; `make handoff-check` |
-| Static IR drop per rail | 2% slice, 1% top, 3% together | VDD 0.090% slice, 0.189% top, 0.279% together in both releases; VSS 0.229% together (ideal supplies at the pins) | signoff-full-6, `make check-ir` |
-| Power | none stated | slice 25.06 mW; top 127.93 mW in 1.0, 127.96 mW in 1.1, with the four slices, on the workload runs | signoff-full-6 |
-| DRC and LVS | no marker, every pin on its net | 0 markers and LVS pass at all three levels | signoff-full-6 and release-2 |
-| ECO 1 round (plan, section ECO 1 sizing) | at most 80 cells added, 30 removed, 0 resized, 0 moved, 170 nets rerouted | 74 added, 23 removed, 0 resized, 0 moved, 157 nets rerouted; ports, pins, outline, placement and clock tree frozen but for the 29 named cells | `frozen` and `goals` of `swc_top_eco1` in signoff-full-6 |
-| Slice cells (estimate) | about 13,000 | 12,149 synthesized (10,910 logic cells) at `WB_ENTRIES` 12; the planned size is corrected to this figure | `size`, signoff-full-6 |
-| Top cells (estimate) | about 11,000 | 4,649 synthesized in 1.0, 4,676 in 1.1; units in the plan, section Sizing and throughput; no logic is added to reach the estimate | `size`, signoff-full-6; `make unit-cells` |
-| Die outline | 1.6:1 rectangle | 3649.92 x 2281.20 um, 1.6000:1 | `make check-floorplan-top check-floorplan-eco1` in signoff-full-6 |
-| Frozen outline (goals) | slice at most 1,245,000 um², top at most 8,410,000 um² | 1,231,125 um² and 8,326,198 um² | `goals`, signoff-full-6 |
-| Slice utilization at start of placement | 52% | 51.9% (die 875 x 1,407 um follows the netlist) | `make check-floorplan-slice` in signoff-full-6 |
-| Channels between slices | at most 30 um | 29.8 um | `make check-floorplan-top` in signoff-full-6 |
-| PLL keep-out empty | no cells, wires or grid | empty in both releases; placement and routing blockage on every layer; open in the top's abstract | same; `make handoff-check` |
+| Slice power on the workload run (`power_mw`, release 1.2) | at most 21.0 mW | 18.75 mW (1.1: 25.06) | `goals` of `swc_slice`, signoff-full-8 |
+| Top power with four slices (`power_mw`, release 1.2) | at most 111.0 mW | 102.71 mW (1.1: 127.96) | `goals` of `swc_top`, signoff-full-8 |
+| `vclk` 118.8 MHz, setup at slow with 5% OCV, both modes | slack at least 0 | slice +0.272 ns; top +1.019 ns (slices as views); flat +1.043 ns | signoff-full-8, `make flat-timing` in it |
+| Hold at slow and fast, both modes | slack at least 0 | slice +0.046 ns; top +0.027 ns; flat +0.030 ns | same |
+| `hclk` 100 MHz | slack at least 0 | passed in the top's slack check | signoff-full-8 |
+| `ahb_hreadyout`, `ahb_hresp` | 8.0 ns outside, 1.7 ns inside | `ahb_hreadyout` 1.151 ns and `ahb_hresp` 1.147 ns from the `hclk` pin at slow; slack +1.157 and +1.161 ns against the budget, which counts from the mean `hclk` arrival | `slack` of `swc_top` in signoff-full-8; `make handoff-check` |
+| Static IR drop per rail | 2% slice, 1% top, 3% together | VDD 0.080% slice, 0.221% top, 0.300% together; VSS 0.076%, 0.205%, 0.281% (ideal supplies at the pins) | signoff-full-8, `make check-ir` |
+| DRC and LVS | no marker, every pin on its net | 0 markers and LVS pass at both levels | signoff-full-8 and release-3 |
+| Slice cells (estimate) | about 13,000 | 12,292 synthesized at `WB_ENTRIES` 12 (1.1: 12,149); the planned size is corrected to this figure | `size`, signoff-full-8 |
+| Top cells (estimate) | about 11,000 | 4,676 synthesized (1.1: 4,676); units in the plan, section Sizing and throughput; no logic is added to reach the estimate | `size`, signoff-full-8 |
+| Die outline | 1.6:1 rectangle | 3649.92 x 2281.20 um, 1.6000:1 | `make check-floorplan-top` in signoff-full-8 |
+| Slice utilization at start of placement | 52% | 52.1% (die 875 x 1,407 um, frozen) | `make check-floorplan-slice` in signoff-full-8 |
+| Channels between slices | at most 30 um | 29.8 um | `make check-floorplan-top` in signoff-full-8 |
+| PLL keep-out empty | no cells, wires or grid | empty; placement and routing blockage on every layer; open in the top's abstract | same; `make handoff-check` |
 | SRAMs | no 512x64, at most 4 per slice | 4 x 256x64 per slice, 2 at top | same |
-| Scan | two chains per slice and two at top | 2 x 1,256/1,257 flops per slice; top 869 + 869 in 1.0, 875 + 869 in 1.1, one lockup latch; a pattern shifts through all ten with 0 mismatches in both | `make scan-shift-slice scan-shift-top scan-shift-eco1` in signoff-full-6 |
-| Mutants, own bench | 26 of 30 over all modules, 14 of 20 in control | slice 30 of 30 and 19 of 20; top 27 of 30 and 18 of 20; ECO top 28 of 30 and 19 of 20 | signoff-full-6; `--seed 2`: slice 29 of 30, top and ECO top 21 of 30 (runs/mutants.rst) |
-| Antennas across the slice edges | ratio at most 220 in the strict deck | 0 markers, worst 199.89, worst slice-edge net 197.02 in 1.0; 0 markers, worst 199.89 in 1.1 | `make antenna-strict` (runs/release_1_0.rst, runs/release_1_1.rst) |
-| SRAM path slacks (hand-off table) | none stated | worst read +1.141 ns, worst address and write +0.959 ns | `make macro-paths` on signoff-full-4 (doc/macro_paths.rst); the ECO does not touch these paths |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | 22 views and a manifest, 23 of 23 read back, each level timed at every corner in both modes | `make handoff handoff-check` at `30170b2` |
+| Scan | two chains per slice and two at top | 2 x 1,256/1,257 flops per slice; top 872 + 872, one lockup latch; a pattern shifts through all ten with 0 mismatches | `make scan-shift-slice scan-shift-top` in signoff-full-8 |
+| Mutants, own bench | 26 of 30 over all modules, 14 of 20 in control | slice 29 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | signoff-full-8; `--seed 2` in runs/mutants.rst |
+| Clock gating | full | slice 1,978 of 2,513 flops behind 45 gates (1.1: 888 behind 12), the other 535 mostly the read data registers, which load in every cycle of the workload; top 1,226 of 1,640 `vclk` flops and 78 of 104 `hclk` flops behind 12 gates | `make clock-tree-slice clock-tree-top` on signoff-full-8 |
+| SRAM path slacks (hand-off table) | none stated | worst read +0.949 ns, worst address, data and control +0.932 ns | `make macro-paths` on signoff-full-8 (`doc/macro_paths.rst`) |
+| Antennas across the slice edges | ratio at most 220 in the strict deck | 0 markers, worst 199.65 (inside every slice), worst at the top 199.29 | `make antenna-strict` on signoff-full-8 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | 22 views and a manifest, 23 of 23 read back, each level timed at every corner in both modes | `make handoff handoff-check` at `5e379c8` |
 
 ## What is closed and what is open
 
-Closed at release 1.1: the sign-off of all three levels and the own checks on both tops, the ECO
-level's release bars, the ECO's frozen table and targets, the hand-off views of release 1.1, the
-north-edge pin table (`doc/north_pins.rst`), the SRAM path table (`doc/macro_paths.rst`) and the
-integration notes (`doc/integration.rst`). `signoff/pending` is empty.
+Closed at release 1.2: the sign-off of both levels with the power goals, the project's own
+checks, the release bars of both levels, the proof of the gated registers, the hand-off views of release 1.2, the
+north-edge pin table (`doc/north_pins.rst`, checked against the final DEF by `make north-pins-check`), the SRAM path table (`doc/macro_paths.rst`) and the integration notes (`doc/integration.rst`).
+`tb/pending` is empty.
 
 Open, and known limits:
 
-- The top's own bench catches 21 of 30 top mutants at `--seed 2`, in release 1.0 and in the ECO
-  level alike, below the bar of 26; the default draw, which a release uses, gives 27 and 28.
-  Every survivor of that draw is named in runs/mutants.rst as out of reach from the top's ports,
-  by reasoning and enumeration, not by proof. Most are in write-buffer entries 7 to 11, which the
-  top's slot grants never let fill.
+- The top's hold cells: the top takes 1,173 hold buffers, against 1,003 in release 1.1 built
+  from RTL (run baseline-2). There, 511 of the hold chains ended at the join's inputs, which the
+  tree clocks with the slices' response flops; a trial that clocked the join earlier moved them
+  to the rotator's inputs (1,784 cells), so it was taken back (the plan, section Flow changes).
+  The cause stands, and the hold chains of release 1.2 were not read again.
+- Power recovery runs at the slice only. At the top three runs each left one driver over its
+  capacitance limit on a long channel net, and the top's repair buffers are as release 1.1's
+  flow left them; the top meets its goal through its slices.
+- At `--seed 2` the top's own bench catches 22 of 30 top mutants, below the bar of 26; the
+  default draw, which a release uses, meets it. Two survivors are weaknesses of the locked
+  benches: at the top, invalidations that no longer clear slice 2's valid groups, and at the
+  slice, valid bits without their reset. Every survivor is named in runs/mutants.rst.
+- Eleven top flops that sample the slices' buffer flags are clocked up to 0.78 ns after the
+  top's mean insertion delay, which raises the `vclk` skew over both levels to 0.998 ns at the
+  slow corner. Sign-off passes with it; the cause was not traced.
 - The static drop is computed with ideal supplies at every top-layer pin, so it understates the
   drop that a real bump map gives.
 - The kit's extra DRC rules are left out above 10,000 cells, as the sign-off command does at a
   release, and density was not checked.
-- `make release` runs the release bars of release 1.0's two levels only; the ECO level's release
-  run is called directly (runs/release_1_1.rst).
 
 ## Tools you need
 
