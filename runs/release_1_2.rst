@@ -276,6 +276,41 @@ ns, from the ECO round's layout). Part of it is the ``hclk`` tree, whose mean in
 the flops is 0.13 ns shorter than in the baseline; the rest was not traced. The setup slack is against the 8.0 ns budget, which
 counts from the mean ``hclk`` arrival at the top's registers.
 
+Hold cells at the top
+---------------------
+
+The final netlists of both tops were read by a short script outside the repository, which
+follows each chain of hold buffers (instances ``hold*``) from its head to the cells it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Hold buffers, by where their chain ends
+     - Release 1.1 (baseline-2)
+     - Release 1.2
+   * - Join inputs (``u_join``), from the slices' ``rsp_data``
+     - 843
+     - 848
+   * - Refill unit and its staging SRAMs (``u_refill``)
+     - 137
+     - 162
+   * - ``ms_rsp_data`` outputs: rotator to output buffer, output buffer to pin
+     - 0
+     - 44 and 86
+   * - Other (input buffers, repair buffers, distributor)
+     - 23
+     - 33
+   * - All, in chains
+     - 1,003 in 596
+     - 1,173 in 769
+
+The join's share is that of release 1.1, whose cause the plan gives (section Flow changes). The
+130 cells on the ``ms_rsp_data`` outputs are new. Those outputs are timed against the mean
+``vclk`` arrival at the top's registers with a minimum output delay of 0, and the top's tree now
+starts 0.64 ns earlier; why the rotator's flops now reach their pins too early at the fast corner
+was not traced, so no fix was made.
+
 Other runs of this release
 --------------------------
 

@@ -80,10 +80,11 @@ north-edge pin table (`doc/north_pins.rst`, checked against the final DEF by `ma
 Open, and known limits:
 
 - The top's hold cells: the top takes 1,173 hold buffers, against 1,003 in release 1.1 built
-  from RTL (run baseline-2). There, 511 of the hold chains ended at the join's inputs, which the
-  tree clocks with the slices' response flops; a trial that clocked the join earlier moved them
-  to the rotator's inputs (1,784 cells), so it was taken back (the plan, section Flow changes).
-  The cause stands, and the hold chains of release 1.2 were not read again.
+  from RTL (run baseline-2). In both, about 845 of them end at the join's inputs, which the tree
+  clocks with the slices' response flops; a trial that clocked the join earlier moved them to
+  the rotator's inputs (1,784 cells), so it was taken back (the plan, section Flow changes).
+  Release 1.2 adds 130 cells on the `ms_rsp_data` outputs, whose cause was not traced (release
+  1.2 record, section Hold cells at the top).
 - Power recovery runs at the slice only. At the top three runs each left one driver over its
   capacitance limit on a long channel net, and the top's repair buffers are as release 1.1's
   flow left them; the top meets its goal through its slices.
