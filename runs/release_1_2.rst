@@ -222,8 +222,10 @@ modes.
 
 The slice's gain is where the plan put it: the valid bits fall by 4.49 mW, and the tree, which
 drove 1,629 sinks at every edge and now 539, by 1.53 mW. The tree builder now uses inverters as
-well as buffers. The power recovery saved 0.18 mW more (18.91 mW before it in run
-power-probe-5, with the same gates).
+well as buffers. From power-probe-2 (19.11 mW, gates alone) to power-probe-3 (18.91 mW) the
+slice gained 0.20 mW from the power recovery and the flow's ``scan_en`` exception together,
+which were not measured apart on the workload. On the flow's default activity the recovery alone
+took the slice from 24.4 to 24.3 mW (commit ``8ea2f13``).
 
 The top's own logic fell by 0.16 mW only. Its tree got shorter, because it is balanced to the
 slices' new pin latency, and its clock power fell by 0.35 mW. Its hold buffers rose from 1,003 to
