@@ -17,15 +17,18 @@ open items are in `tb/pending`, the open-item list that the sign-off command rea
 
 ## Status
 
-**Release 1.2 is commit `5e379c8`.** It is release 1.1 respun for lower power, with the
-function of release 1.1 unchanged at every port and register (the plan, section Release 1.2
-(power recovery)). A clean clone of `5e379c8`, with an empty build folder, gave SIGNOFF PASS at
-both levels in `make signoff SIGNOFF_ARGS=--record` (run signoff-full-8, 40 minutes:
-`swc_slice` 29 passed, `swc_top` 30 passed, the power goals met), and the project's
-own checks passed. `make release` then passed the release bars of both levels with nothing open (run release-3, 30 minutes: `swc_slice` 30 passed, `swc_top` 31 passed). `make handoff handoff-check` read all 23 hand-off files of release 1.2 and timed both levels at every corner in both modes, and `make model` passed its 21 protocol checks. The record is
-`runs/release_1_2.rst`; the figures below come from signoff-full-8 unless another run is named.
-`runs/signoff.csv` holds the recorded figures of both levels. The commits after `5e379c8` change
-only documents and run records, none of them an input of a build stage.
+**Release 1.2 is commit `5e379c8`.** It is release 1.1 respun for lower power, with the function
+of release 1.1 unchanged at every port and register (the plan, section Release 1.2 (power
+recovery)). A clean clone of `5e379c8`, with an empty build folder, gave SIGNOFF PASS at both
+levels in `make signoff SIGNOFF_ARGS=--record` (run signoff-full-8, 40 minutes: `swc_slice` 29
+passed, `swc_top` 30 passed, the power goals met), and the project's own checks passed. `make
+release` then passed the release bars of both levels with nothing open (run release-3, 30 minutes:
+`swc_slice` 30 passed, `swc_top` 31 passed). `make handoff handoff-check` read all 23 hand-off
+files of release 1.2 and timed both levels at every corner in both modes, and `make model` passed
+its 21 protocol checks. The record is `runs/release_1_2.rst`; the figures below come from
+signoff-full-8 unless another run is named. `runs/signoff.csv` holds the recorded figures of both
+levels. The commits after `5e379c8` change only documents and run records, none of them an input
+of a build stage.
 
 What release 1.2 changes from 1.1, and nothing else (no port, pin, pin order, register, clock,
 memory or outline; `ID` still reads 0x5357_4302):
@@ -131,7 +134,11 @@ the recorded figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signo
 the hand-off views of release 1.2 (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of
 each mode and a manifest) in `build/handoff/`, and `make handoff-check` reads them back and times
 every corner in both modes. `make power-split-slice power-split-top` split a sign-off run's power
-by unit, class and register group. `make model` checks the protocol models.
+by unit, class and register group, and `make clock-tree-slice clock-tree-top` count each
+clock's sinks, gates, buffers and inverters and give its insertion delay and skew at the slow and
+fast corners. `make antenna-strict` runs the kit's antenna deck in a stricter form on the merged
+GDS, `make macro-paths` writes the SRAM path table and `make north-pins-check` holds the north
+pin table to the final DEF. `make model` checks the protocol models.
 `make rebuild-release RELEASE=1.0` (or `1.1`) unpacks that release's commit into
 `build/release-1.0` and runs its own `make signoff handoff handoff-check` there; release 1.0 is
 commit `8eff78a` and release 1.1 is `30170b2`. `make help` lists the other targets. Builds go to
