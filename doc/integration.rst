@@ -389,7 +389,9 @@ The ``vclk`` skew over both levels comes from eleven top flops that sample the
 slices' buffer flags (``u_refill.free_seen``, ``u_refill.empty_seen`` and
 ``u_distributor.req_slot``), which the tree clocks 3.93 to 3.97 ns after the
 pin. The other 1,629 top flops lie between 2.994 and 3.4 ns, and the slices'
-flops between 2.971 and 3.189 ns. Sign-off's clock checks pass with this skew.
+flops between 2.971 and 3.189 ns. Their branch of the tree passes through
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells at levels 4 to 6, as the tree
+builder sized it. Sign-off's clock checks pass with this skew.
 
 The flat figures leave out the SRAMs, whose clock pins are reached earlier,
 2.77 to 2.91 ns at the slow corner in signoff-full-8 (``make flat-timing``).

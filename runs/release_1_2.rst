@@ -232,8 +232,11 @@ slices' new pin latency, and its clock power fell by 0.35 mW. Its hold buffers r
 1,173 and their power by 0.11 mW, and the timing repair kept its cells. The skew at the top's
 flops rose because eleven flops that sample the slices' buffer flags (``u_refill.free_seen``,
 ``u_refill.empty_seen``, ``u_distributor.req_slot``) are clocked 3.93 to 3.97 ns after the pin,
-against at most 3.4 ns for the other 1,629. Sign-off's clock and slack checks pass with it, and
-the cause was not read further. The static drop at the top rose with the earlier, denser switching
+against at most 3.4 ns for the other 1,629. The final netlist shows why: their branch passes
+20 levels like the others, but through ``sg13g2_buf_1`` and ``sg13g2_buf_2`` at levels 4 to 6
+(``clkbuf_4_1_0_vclk_spine``, ``clkbuf_5_2_0_vclk_spine``, ``clkbuf_6_2_0_vclk_spine``), where
+the branch of ``u_refill.wr_data`` has ``buf_16``, ``buf_2`` and ``buf_8``. The tree builder sized
+that branch so. Sign-off's clock and slack checks pass with it, and it was left as it is. The static drop at the top rose with the earlier, denser switching
 of the top's tree, and stays well within its 1% share.
 
 Hand-off
@@ -273,10 +276,11 @@ the same, the manifest says ``clean``, and the read-back gave the same figures::
      - 0.463 (+1.484)
      - 0.417 (+0.144)
 
-Both outputs are 0.27 and 0.55 ns faster at the slow corner than in release 1.1 (1.704 and 1.418
-ns, from the ECO round's layout). Part of it is the ``hclk`` tree, whose mean insertion delay at
-the flops is 0.13 ns shorter than in the baseline; the rest was not traced. The setup slack is against the 8.0 ns budget, which
-counts from the mean ``hclk`` arrival at the top's registers.
+The two outputs are 0.55 and 0.27 ns faster at the slow corner than in release 1.1 (1.704 and
+1.418 ns, from the ECO round's layout). Part of it is the ``hclk`` tree, whose mean insertion
+delay at the flops is 0.13 ns shorter than in the baseline; the rest was not traced. The setup
+slack is against the 8.0 ns budget, which counts from the mean ``hclk`` arrival at the top's
+registers.
 
 Hold cells at the top
 ---------------------
@@ -359,4 +363,4 @@ What was not run
 * Glitch power: the activity comes from a simulation without cell delays.
 * Power recovery at the top (tried, section Other runs), and a fix of the top's hold cells.
 * ``make rebuild-release`` of releases 1.0 and 1.1 was not run for this release.
-* The late top flops named above were not traced to their cause.
+* The late top flops named above were not mended; their branch was only read.

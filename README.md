@@ -97,7 +97,8 @@ Open, and known limits:
   slice, valid bits without their reset. Every survivor is named in runs/mutants.rst.
 - Eleven top flops that sample the slices' buffer flags are clocked up to 0.78 ns after the
   top's mean insertion delay, which raises the `vclk` skew over both levels to 0.998 ns at the
-  slow corner. Sign-off passes with it; the cause was not traced.
+  slow corner. Their branch of the tree passes through `buf_1` and `buf_2` cells at levels 4 to
+  6, which the tree builder chose. Sign-off passes with it, and it was left as it is.
 - The static drop is computed with ideal supplies at every top-layer pin, so it understates the
   drop that a real bump map gives.
 - The kit's extra DRC rules are left out above 10,000 cells, as the sign-off command does at a
