@@ -20,6 +20,15 @@ macro-paths``, ``make north-pins-check``, ``make pictures`` and ``make antenna-s
 (``.ci/run``, which runs ``make ci``) passed on a clean clone of ``5e379c8`` with an empty HOME in
 13 minutes. The commits after ``5e379c8`` change documents and run records only.
 
+The same three steps ran again on a clean clone of ``a49717b``, a later commit with documents
+and run records only, to show that the final tree signs off as well: ``make signoff`` (run
+signoff-full-9, 44 minutes, without ``--record``, so that its ``record`` checks compared 19 and
+20 figures with those of signoff-full-8 and passed), ``make release`` (run release-4, 47 minutes)
+and ``make handoff handoff-check``. Both levels gave SIGNOFF PASS in both runs (30 and 31 passed
+in each), every own check passed, every sign-off figure equalled signoff-full-8's, and the
+hand-off read back 23 of 23 with a clean manifest and the same clock-to-output. CI passed on that
+clone too, in 14 minutes.
+
 Verdicts
 --------
 

@@ -63,3 +63,9 @@ swc_slice,signoff-full-8,6_final,0.272,0.000,0.046,0,0,1231100,5e379c8,release_1
 swc_top,signoff-full-8,6_final,1.019,0.000,0.027,0,0,8326200,5e379c8,release_1_2.rst
 swc_slice,baseline-2,6_final,0.209,0.000,0.036,,,1231100,36632bf,release_1_2.rst
 swc_top,baseline-2,6_final,0.299,0.000,0.099,,,8326200,36632bf,release_1_2.rst
+swc_slice,signoff-full-9,6_final,0.272,0.000,0.046,0,0,1231100,a49717b,release_1_2.rst
+swc_top,signoff-full-9,6_final,1.019,0.000,0.027,0,0,8326200,a49717b,release_1_2.rst
+swc_slice,release-3,6_final,0.272,0.000,0.046,0,0,1231100,5e379c8,release_1_2.rst
+swc_top,release-3,6_final,1.019,0.000,0.027,0,0,8326200,5e379c8,release_1_2.rst
+swc_slice,release-4,6_final,0.272,0.000,0.046,0,0,1231100,a49717b,release_1_2.rst
+swc_top,release-4,6_final,1.019,0.000,0.027,0,0,8326200,a49717b,release_1_2.rst

@@ -28,7 +28,9 @@ files of release 1.2 and timed both levels at every corner in both modes, and `m
 its 21 protocol checks. The record is `runs/release_1_2.rst`; the figures below come from
 signoff-full-8 unless another run is named. `runs/signoff.csv` holds the recorded figures of both
 levels. The commits after `5e379c8` change only documents and run records, none of them an input
-of a build stage.
+of a build stage. The same sign-off, release and hand-off steps on a clean clone of `a49717b`, one
+of those later commits, gave the same verdicts and figures (runs signoff-full-9 and release-4),
+and CI passed on it in 14 minutes.
 
 What release 1.2 changes from 1.1, and nothing else (no port, pin, pin order, register, clock,
 memory or outline; `ID` still reads 0x5357_4302):
