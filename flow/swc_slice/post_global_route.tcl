@@ -2,7 +2,7 @@
 
 # recover power on paths with slack to spare
 source [file join [file dirname [info script]] .. scripts recover_power.tcl]
-recover_power 0.3 rst_n
+recover_power 0.3 {rst_n scan_en}
 
 # Route every net once more. The resizing leaves single gcell edges beside the response pins
 # over capacity, which an incremental route does not clear.

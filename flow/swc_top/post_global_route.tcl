@@ -13,10 +13,9 @@ repair_timing -few_cells -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 
-# The top has no power recovery. On its long channel nets the extracted load read up to 12% over
-# the global route's estimate, and three runs with recovery each left one driver over its 300 fF
-# limit, with capacitance margins of 10% and 15% and without; the gain was 0.3 mW on the flow's
-# default activity.
+# recover power on paths with slack to spare
+source [file join [file dirname [info script]] .. scripts recover_power.tcl]
+recover_power 0.3 {vrst_n hrst_n scan_en}
 
 # Route every net once more, because the incremental updates of the repairs leave a few gcell
 # edges at the channel mouths over capacity.
