@@ -28,7 +28,10 @@ synthesis_summary = grep -E 'FLOW-040|worst slack|ERROR|OUT-012' $(1)/synth.log
 # CTS_ARGS repeat that level's cluster size and buffer distance and add the bound.
 laypnr_tree_args = -sink_clustering_size $$(CTS_CLUSTER_SIZE) \
 	$$(if $$(CTS_BUF_DISTANCE),-distance_between_buffers $$(CTS_BUF_DISTANCE)) -max_skew $$(SWC_CTS_MAX_SKEW)
-FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) 'CTS_ARGS=$$(if $$(SWC_CTS_MAX_SKEW),$(laypnr_tree_args))'
+# Each stage loads its wire parasitics through LAYER_PARASITICS_FILE, which here also sets laypnr's
+# estimates and hold repair (layout/stage.tcl).
+FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) 'CTS_ARGS=$$(if $$(SWC_CTS_MAX_SKEW),$(laypnr_tree_args))' \
+	LAYER_PARASITICS_FILE=$(abspath tools/layout/stage.tcl)
 
 # laypnr's repairs also buffer nets that switching neighbours could flip, which no limit of the top
 # asks for, so the top's flow turns that off before global placement.
