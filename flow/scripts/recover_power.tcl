@@ -80,7 +80,7 @@ proc recover_power { setup_margin reset_ports } {
   # after a 10% margin), so capacitance is repaired with 15% in hand before hold. A 20% margin
   # on slew and capacitance added enough buffers to overflow a channel mouth at the top.
   repair_design -slew_margin 10 -cap_margin 15
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing_helper -hold
   detailed_placement
   check_placement -verbose
   estimate_parasitics -global_routing

@@ -4,8 +4,9 @@
 set ::clock_tree_built 1
 source $::env(SWC_SDC_FILE)
 
-# repair setup and hold on the placement estimate
+# Repair setup on the placement estimate. Hold waits for global route, because padding here
+# against the placement's wires left the join's inputs 0.2 ns above the margin after extraction.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

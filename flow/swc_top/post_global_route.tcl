@@ -9,7 +9,7 @@ repair_timing -setup -sequence size -setup_margin 0.5
 set_case_analysis 0 [get_ports test_mode]
 
 # mend the functional paths that the sizing touched
-repair_timing -few_cells -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing_helper -few_cells
 detailed_placement
 check_placement -verbose
 
