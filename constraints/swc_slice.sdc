@@ -43,8 +43,6 @@ if {$mode eq "func"} {
   # repair then buffers paths that only run at 40 ns. Sign-off times the bypass in its shift mode.
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # Scan shift holds the scan enable on.
-  set_case_analysis 1 [get_ports scan_en]
   # Scan shift bypasses the reset synchronizers, so shifting never resets a register.
   set_case_analysis 1 [get_ports test_mode]
 }
@@ -66,10 +64,18 @@ set_input_delay {*}$vclk_arrival -min 0.0 $slice_inputs
 set_output_delay {*}$vclk_arrival -max $outside $slice_outputs
 set_output_delay {*}$vclk_arrival -min 0.0 $slice_outputs
 
+# Scan enable in shift
+# In test scan_en changes between shift and capture and reaches every scan flop, clock gate and SRAM
+# enable of the slice, a tree that the 2.0 ns split of the functional ports does not allow for. The
+# top keeps the tester's 20 ns and 7.75 ns for its own wire, and the slice takes the rest.
+if {$mode eq "shift"} {
+  set_input_delay {*}$vclk_arrival -max 27.75 [get_ports scan_en]
+}
+
 # Scan enable in the flow
-# scan_en is held at 0 in the functional mode and set to 1 in shift, so sign-off times no path from
-# it at the functional period. The flow's mode leaves it free for the scan paths' hold repair, and
-# without this exception repair buffers its whole tree for a period at which it never changes.
+# scan_en is held at 0 in the functional mode and changes only in test, where the shift mode times
+# its setup at 25 MHz. The flow's mode leaves it free for the scan paths' hold repair, and without
+# this exception repair buffers its whole tree for the functional period, at which it never changes.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
 }

@@ -50,6 +50,15 @@ output_ns = [0.0, 6.1675]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
+# In shift scan_en keeps 27.75 ns outside the slice: the tester's 20 ns and 7.75 ns of the top's wire.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 27.75]
+output_ns = [0.0, 27.75]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
