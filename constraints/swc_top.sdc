@@ -54,8 +54,6 @@ if {$mode eq "func"} {
   # repair then buffers paths that only run at 40 ns. Sign-off times the bypass in its shift mode.
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # Scan shift holds the scan enable on.
-  set_case_analysis 1 [get_ports scan_en]
   # Scan shift bypasses the reset synchronizers, so shifting never resets a register.
   set_case_analysis 1 [get_ports test_mode]
 }
@@ -123,10 +121,15 @@ set_input_delay {*}$vclk_arrival -min 0.0 $test_inputs
 set_output_delay {*}$vclk_arrival -max $test_budget $test_outputs
 set_output_delay {*}$vclk_arrival -min 0.0 $test_outputs
 
+# scan_en also reaches the hclk scan flops and clock gates. Time it from hclk as well, so that
+# those paths get setup and hold checks instead of the bound and cut hold of a crossing.
+set_input_delay {*}$hclk_arrival -max $test_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$hclk_arrival -min 0.0 -add_delay [get_ports scan_en]
+
 # Scan enable in the flow
-# scan_en is held at 0 in the functional mode and set to 1 in shift, so sign-off times no path from
-# it at the functional period. The flow's mode leaves it free for the scan paths' hold repair, and
-# without this exception repair buffers its whole tree for a period at which it never changes.
+# scan_en is held at 0 in the functional mode and changes only in test, where the shift mode times
+# its setup at 25 MHz. The flow's mode leaves it free for the scan paths' hold repair, and without
+# this exception repair buffers its whole tree for the functional period, at which it never changes.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
 }
@@ -153,6 +156,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks vclk
 # The same bound for the paths from vclk back into hclk.
 set_max_delay -ignore_clock_latency -from [get_clocks vclk] -to [get_clocks hclk] $crossing_bound
 # Edges of asynchronous clocks have no fixed offset, so no hold check applies from hclk to vclk.
+# In test each capture pulses one clock, so no path between the clocks is captured, and the chains'
+# steps through their lockup latches, shifted with the clocks in phase, are read by lockup-timing.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks vclk]
 # Nor from vclk to hclk.
 set_false_path -hold -from [get_clocks vclk] -to [get_clocks hclk]
