@@ -269,6 +269,15 @@ of uncertainty this leaves 1.7 ns inside, counted from the mean ``hclk``
 arrival at the block's registers. The other AHB-Lite ports keep their budget
 of 5.0 ns outside.
 
+Test mode
+---------
+
+In test you hold ``test_mode`` at 1 and shift the chains with ``scan_en`` at 1,
+pulsing both clocks in phase, with the same period and edges, at 25 MHz or
+slower. A capture sets ``scan_en`` to 0 and pulses one clock, ``vclk`` or
+``hclk``, never both, so no path between the clocks is captured in test. A
+pattern that tests logic in both clock domains needs one capture for each.
+
 
 Ports of swc_slice
 ==================
