@@ -260,6 +260,24 @@ foreach chain $chains {
   }
   set start_name [get_full_name [get_property $path startpoint]]
 
+  # Measure the delay that the padding adds to the path, from its first padding input to its last output
+  set entry ""
+  set exit ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || ![dict exists $padding [get_full_name [get_property $pin instance]]]} {
+      continue
+    }
+    if {$entry eq ""} {
+      set entry [get_property $point arrival]
+    }
+    set exit [get_property $point arrival]
+  }
+  if {$entry eq ""} {
+    fail "the worst hold path through $head passes no padding cell"
+  }
+  set delay [expr {$exit - $entry}]
+
   # Note whether the chain drives a port, or lies before a cell that does
   set at_port no
   set masters {}
@@ -274,7 +292,7 @@ foreach chain $chains {
   }
   lappend rows [list $head [llength $members] [dict get $kinds inserted] [dict get $kinds resized] \
     [join [lsort -unique $masters] " "] [class_of $end_name] $at_port [format %.4f $slack] \
-    $start_name [get_full_name $endpoint]]
+    $start_name [get_full_name $endpoint] [format %.4f $delay]]
 }
 if {[llength $untimed]} {
   fail "[llength $untimed] chains lie on no timed hold path, such as [lrange $untimed 0 4]"
@@ -282,7 +300,7 @@ if {[llength $untimed]} {
 
 # Write the chains
 set stream [open $csv.part w]
-puts $stream "level,mode,corner,head,cells,inserted,resized,masters,class,drives_port,hold_slack_ns,startpoint,endpoint"
+puts $stream "level,mode,corner,head,cells,inserted,resized,masters,class,drives_port,hold_slack_ns,startpoint,endpoint,padding_ns"
 foreach row [lsort -real -decreasing -index 7 $rows] {
   puts $stream [join [linsert $row 0 $level $mode $corner] ,]
 }
@@ -348,7 +366,8 @@ for {set step $low} {$step <= $high} {incr step} {
 set worst_row [lindex [lsort -real -decreasing -index 7 $rows] 0]
 set size [lindex $worst_row 1]
 puts "hold-padding: $session: worst padded path: [lindex $worst_row 7] ns through the chain of $size\
-  [expr {$size == 1 ? "cell" : "cells"}] at [lindex $worst_row 0], [lindex $worst_row 8] to [lindex $worst_row 9]"
+  [expr {$size == 1 ? "cell" : "cells"}] at [lindex $worst_row 0], which add [lindex $worst_row 10] ns,\
+  [lindex $worst_row 8] to [lindex $worst_row 9]"
 set findings {}
 set over {}
 set negative {}
