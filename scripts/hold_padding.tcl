@@ -260,12 +260,12 @@ foreach chain $chains {
   }
   set start_name [get_full_name [get_property $path startpoint]]
 
-  # Measure the delay that the padding adds to the path, from its first padding input to its last output
+  # Measure the delay that the chain adds to the path, from its first input to its last output
   set entry ""
   set exit ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin is_port] || ![dict exists $padding [get_full_name [get_property $pin instance]]]} {
+    if {[get_property $pin is_port] || [get_full_name [get_property $pin instance]] ni $members} {
       continue
     }
     if {$entry eq ""} {
@@ -274,7 +274,7 @@ foreach chain $chains {
     set exit [get_property $point arrival]
   }
   if {$entry eq ""} {
-    fail "the worst hold path through $head passes no padding cell"
+    fail "the worst hold path through $head passes no cell of its chain"
   }
   set delay [expr {$exit - $entry}]
 
@@ -292,7 +292,7 @@ foreach chain $chains {
   }
   lappend rows [list $head [llength $members] [dict get $kinds inserted] [dict get $kinds resized] \
     [join [lsort -unique $masters] " "] [class_of $end_name] $at_port [format %.4f $slack] \
-    $start_name [get_full_name $endpoint] [format %.4f $delay]]
+    $start_name [get_full_name $endpoint] [format %.4f $delay] [join $members " "]]
 }
 if {[llength $untimed]} {
   fail "[llength $untimed] chains lie on no timed hold path, such as [lrange $untimed 0 4]"
@@ -300,7 +300,7 @@ if {[llength $untimed]} {
 
 # Write the chains
 set stream [open $csv.part w]
-puts $stream "level,mode,corner,head,cells,inserted,resized,masters,class,drives_port,hold_slack_ns,startpoint,endpoint,padding_ns"
+puts $stream "level,mode,corner,head,cells,inserted,resized,masters,class,drives_port,hold_slack_ns,startpoint,endpoint,padding_ns,members"
 foreach row [lsort -real -decreasing -index 7 $rows] {
   puts $stream [join [linsert $row 0 $level $mode $corner] ,]
 }
@@ -366,7 +366,7 @@ for {set step $low} {$step <= $high} {incr step} {
 set worst_row [lindex [lsort -real -decreasing -index 7 $rows] 0]
 set size [lindex $worst_row 1]
 puts "hold-padding: $session: worst padded path: [lindex $worst_row 7] ns through the chain of $size\
-  [expr {$size == 1 ? "cell" : "cells"}] at [lindex $worst_row 0], which add [lindex $worst_row 10] ns,\
+  [expr {$size == 1 ? "cell" : "cells"}] at [lindex $worst_row 0], which adds [lindex $worst_row 10] ns,\
   [lindex $worst_row 8] to [lindex $worst_row 9]"
 set findings {}
 set over {}
