@@ -58,4 +58,5 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

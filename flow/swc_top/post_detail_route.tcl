@@ -1,0 +1,153 @@
+# Hold trim on the routed top
+
+# Delay cells from the most delay to the least; a hold cell moves only down this list
+set ::ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+# Aim 0.02 ns under the 0.20 ns bound, because the stage reads the output ports against the
+# reference register chosen after the tree, which can sit that much early against the one that
+# the routed tree gives.
+set ::limit 0.18
+
+# Aim and keep 0.07 ns lower at an output port. The stage times the ports against the reference register
+# that was chosen after the tree, and on the routed tree that register is clocked about 0.07 ns
+# later than the one that sign-off and the hold report choose, so a response output that reads
+# 0.145 ns here reads 0.213 ns there.
+set ::port_offset 0.07
+# Keep 0.06 ns on the extracted wires. The flow's margin of 0.1 ns allows for the estimate, which
+# is gone here, and the kit's step from dlygate4sd3 down to dlygate4sd2 is about 0.18 ns at the
+# fast corner, so a 0.1 ns margin left paths of 0.25 ns with no smaller cell to take.
+set ::margin 0.06
+
+proc hold_slack { inst } {
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  return [get_property $pin slack_min]
+}
+
+proc trim_round { round } {
+  global ladder limit margin port_offset
+  # time the routed wires as the final report extracts them
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
+  write_spef $spef
+  read_spef $spef
+
+  # collect the hold cells on the extracted wires
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [lsearch -exact $ladder $master] < 0 } {
+      continue
+    }
+    if { [regexp {^hold[0-9]+$} [$inst getName]] || [string match sg13g2_dlygate* $master] } {
+      lappend cells $inst
+    }
+  }
+  puts "hold trim $round: [llength $cells] hold cells on the extracted wires"
+
+  # Give each hold cell whose worst path keeps more than the limit the smallest delay that still
+  # keeps the margin. Global route pads to the margin with whole delay cells, and the largest adds
+  # about 0.34 ns at the fast corner, so a path that needed a little lands well above the limit.
+  set changed {}
+  set removed {}
+  set over 0
+  foreach inst $cells {
+    set slack [hold_slack $inst]
+    set aim $limit
+    set keep $margin
+    set output_net [[$inst findITerm X] getNet]
+    if { $output_net != "NULL" && [llength [$output_net getBTerms]] } {
+      set aim [expr { $limit - $port_offset }]
+      set keep [expr { $margin - $port_offset }]
+    }
+    if { $slack <= $aim } {
+      continue
+    }
+    incr over
+    set original [[$inst getMaster] getName]
+    set kept $original
+    set kept_slack $slack
+    foreach smaller [lrange $ladder [expr { [lsearch -exact $ladder $original] + 1 }] end] {
+      replace_cell [get_cells [$inst getName]] $smaller
+      set trial [hold_slack $inst]
+      if { $trial < $keep } {
+        break
+      }
+      set kept $smaller
+      set kept_slack $trial
+      if { $trial <= $aim } {
+        break
+      }
+    }
+    if { [[$inst getMaster] getName] ne $kept } {
+      replace_cell [get_cells [$inst getName]] $kept
+    }
+    if { $kept ne $original } {
+      lappend changed $inst
+      puts [format "hold trim $round: %s %s to %s, hold slack %.3f to %.3f ns" \
+        [$inst getName] $original $kept $slack $kept_slack]
+    }
+
+    # A cell that still leaves too much with the least delay goes if its path keeps the margin
+    # without it
+    if { $kept_slack > $aim && $kept eq [lindex $ladder end] } {
+      set input [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+      set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+      set delay [expr { [get_property $output arrival_min] - [get_property $input arrival_min] }]
+      if { $kept_slack - $delay >= $keep } {
+        lappend removed [$inst getName]
+        puts [format "hold trim $round: %s %s taken out, hold slack %.3f ns less about %.3f ns" \
+          [$inst getName] $kept $kept_slack $delay]
+      }
+    }
+  }
+  puts "hold trim $round: $over hold cells above their aim, [llength $changed] given a smaller delay"
+
+  # Note the nets of the changed and removed cells, then take the removed ones out
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] eq "SIGNAL" } {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  global_route -start_incremental
+  if { [llength $removed] } {
+    foreach name $removed {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] eq "SIGNAL" } {
+          lappend nets [$net getName]
+        }
+      }
+    }
+    remove_buffers {*}$removed
+    puts "hold trim $round: [llength $removed] hold cells taken out"
+  }
+
+  # Route those nets again
+  detailed_placement
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if { [llength $nets] } {
+    detailed_route {*}$::all_args
+  }
+  return [expr { [llength $changed] + [llength $removed] }]
+}
+
+# Extract with the final report's rules
+define_process_corner -ext_model_index 0 X
+
+# Trim, route again and read the new wires, until a round changes nothing or after three rounds.
+# A rerouted net can read a few tens of picoseconds off what the round before expected.
+for { set round 1 } { $round <= 3 } { incr round } {
+  if { [trim_round $round] == 0 } {
+    break
+  }
+}
