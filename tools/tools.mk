@@ -29,9 +29,10 @@ synthesis_summary = grep -E 'FLOW-040|worst slack|ERROR|OUT-012' $(1)/synth.log
 laypnr_tree_args = -sink_clustering_size $$(CTS_CLUSTER_SIZE) \
 	$$(if $$(CTS_BUF_DISTANCE),-distance_between_buffers $$(CTS_BUF_DISTANCE)) -max_skew $$(SWC_CTS_MAX_SKEW)
 # Each stage loads its wire parasitics through LAYER_PARASITICS_FILE, which here also sets laypnr's
-# estimates and hold repair (layout/stage.tcl).
+# hold repair (layout/stage.tcl). Each level's global routing hook sources SWC_ROUTE_ESTIMATES,
+# which makes the estimates follow extraction (layout/route_estimates.tcl).
 FLOW_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) 'CTS_ARGS=$$(if $$(SWC_CTS_MAX_SKEW),$(laypnr_tree_args))' \
-	LAYER_PARASITICS_FILE=$(abspath tools/layout/stage.tcl)
+	LAYER_PARASITICS_FILE=$(abspath tools/layout/stage.tcl) SWC_ROUTE_ESTIMATES=$(abspath tools/layout/route_estimates.tcl)
 
 # laypnr's repairs also buffer nets that switching neighbours could flip, which no limit of the top
 # asks for, so the top's flow turns that off before global placement.
