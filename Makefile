@@ -136,7 +136,7 @@ endef
 place-slice: $(SLICE_FLOW)/results/3_place.odb
 
 $(SLICE_FLOW)/inputs.sha: $(SLICE_SYNTH)/synth.v FORCE
-	$(call write_stamp,$(SLICE_SYNTH)/synth.v $(SLICE_SDC) $(call flow_files,$(SLICE_CONFIG),swc_top) tools/tools.mk tools/layout/stage.tcl $(PLATFORM_STAMP),$(SLICE_CONFIG) $(THREADS))
+	$(call write_stamp,$(SLICE_SYNTH)/synth.v $(SLICE_SDC) $(call flow_files,$(SLICE_CONFIG),swc_top) tools/tools.mk tools/layout/stage.tcl tools/layout/route_estimates.tcl $(PLATFORM_STAMP),$(SLICE_CONFIG) $(THREADS))
 
 $(SLICE_FLOW)/results/3_place.odb: $(SLICE_FLOW)/inputs.sha
 	$(call run_flow,$(SLICE_CONFIG),$(SLICE_FLOW),$(SLICE_SDC),$(SLICE_SYNTH)/synth.v,place)
@@ -203,7 +203,7 @@ $(SLICE_VIEWS): $(SLICE_FLOW)/results/6_final.odb flow/swc_slice/views.tcl
 place-top: $(TOP_FLOW)/results/3_place.odb
 
 $(TOP_FLOW)/inputs.sha: $(TOP_SYNTH)/synth.v $(SLICE_VIEWS) FORCE
-	$(call write_stamp,$(TOP_SYNTH)/synth.v $(TOP_SDC) $(SLICE_FLOW)/views/* $(call flow_files,$(TOP_CONFIG),swc_slice) tools/tools.mk tools/layout/stage.tcl tools/layout/top_repairs.tcl $(PLATFORM_STAMP),$(TOP_CONFIG) $(THREADS))
+	$(call write_stamp,$(TOP_SYNTH)/synth.v $(TOP_SDC) $(SLICE_FLOW)/views/* $(call flow_files,$(TOP_CONFIG),swc_slice) tools/tools.mk tools/layout/stage.tcl tools/layout/route_estimates.tcl tools/layout/top_repairs.tcl $(PLATFORM_STAMP),$(TOP_CONFIG) $(THREADS))
 
 $(TOP_FLOW)/results/3_place.odb: $(TOP_FLOW)/inputs.sha
 	$(call run_flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SDC),$(TOP_SYNTH)/synth.v,$(TOP_FLOW_TOOLS) SWC_SLICE_VIEWS=$(abspath $(SLICE_FLOW))/views place)

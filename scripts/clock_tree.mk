@@ -55,8 +55,11 @@ if [ $$status -ne 0 ]; then echo "clock-tree: $(6): FAIL"; exit 1; fi; \
 head -n 1 $$folder/$(firstword $(CLOCK_TREE_CORNERS)).csv > $(CLOCK_TREE_OUT)/$(6).csv; \
 for corner in $(CLOCK_TREE_CORNERS); do tail -n +2 $$folder/$$corner.csv >> $(CLOCK_TREE_OUT)/$(6).csv; done; \
 echo "clock-tree: $(6): clock tree cells, counted at the $(firstword $(CLOCK_TREE_CORNERS)) corner"; \
-awk -F, '$$3 == "$(firstword $(CLOCK_TREE_CORNERS))" && $$5 != "sinks" { \
+awk -F, '$$3 == "$(firstword $(CLOCK_TREE_CORNERS))" && $$5 != "sinks" && $$5 != "levels" { \
 	printf "clock-tree:   %-5s %-8s %-20s %6s\n", $$4, $$5, $$6, $$7 }' $(CLOCK_TREE_OUT)/$(6).csv; \
+echo "clock-tree: $(6): levels, the cells between the source and each register"; \
+awk -F, '$$3 == "$(firstword $(CLOCK_TREE_CORNERS))" && $$5 == "levels" { \
+	printf "clock-tree:   %-5s %4s registers, %s to %s levels, mean %s\n", $$4, $$7, $$8, $$10, $$9 }' $(CLOCK_TREE_OUT)/$(6).csv; \
 echo "clock-tree: $(6): insertion delay in ns, the latest arrival of the rising clock edge at each sink"; \
 printf 'clock-tree:   %-5s %-5s %-9s %6s %7s %7s %7s %7s\n' corner clock group sinks min mean max skew; \
 awk -F, '$$5 == "sinks" && $$7 > 0 { \

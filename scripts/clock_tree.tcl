@@ -104,7 +104,8 @@ foreach cell $cells {
 puts "clock-tree: $session: [dict size $register_kinds] register clock pins, [llength $gate_clock_pins] clock gates"
 
 # Walk each tree from its source through buffers, inverters and clock gates
-# A sink's parity counts the inverters above it, and its depth the clock gates.
+# A sink's parity counts the inverters above it, its depth the clock gates, and its level every
+# buffer, inverter and clock gate between it and the source.
 proc walk {clock} {
   set sinks {}
   set cells [dict create buffer {} inverter {} gate {} diode {}]
@@ -115,12 +116,12 @@ proc walk {clock} {
   foreach source [get_property $clock sources] {
     lappend drivers [get_full_name $source]
     foreach net [get_nets -quiet -of_objects $source] {
-      lappend queue [list $net 0 0]
+      lappend queue [list $net 0 0 0]
     }
   }
   while {[llength $queue]} {
     set queue [lassign $queue item]
-    lassign $item net parity depth
+    lassign $item net parity depth stage
     if {[dict exists $seen [get_full_name $net]]} {
       continue
     }
@@ -149,7 +150,7 @@ proc walk {clock} {
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
           lappend drivers [get_full_name $output]
           foreach next [get_nets -quiet -of_objects $output] {
-            lappend queue [list $next [expr {$parity ^ ($kind eq "inverter")}] $depth]
+            lappend queue [list $next [expr {$parity ^ ($kind eq "inverter")}] $depth [expr {$stage + 1}]]
           }
         }
         continue
@@ -159,14 +160,14 @@ proc walk {clock} {
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
           lappend drivers [get_full_name $output]
           foreach next [get_nets -quiet -of_objects $output] {
-            lappend queue [list $next $parity [expr {$depth + 1}]]
+            lappend queue [list $next $parity [expr {$depth + 1}] [expr {$stage + 1}]]
           }
         }
       } else {
         lappend others "$name ($master)"
         continue
       }
-      lappend sinks [list $pin $name $kind $parity $depth]
+      lappend sinks [list $pin $name $kind $parity $depth $stage]
     }
   }
   list $sinks $cells $others $drivers
@@ -224,9 +225,10 @@ foreach clock_name $clock_names {
 
   # Read the arrival at each sink
   set groups [dict create all {} registers {} gated {} ungated {} flop {} latch {} gate {} sram {} macro {}]
+  set levels {}
   set foreign {}
   foreach sink $sinks {
-    lassign $sink pin name kind parity depth
+    lassign $sink pin name kind parity depth stage
     dict set reached $name 1
     set pin_clocks [lmap item [get_property $pin clocks] { get_name $item }]
     if {$pin_clocks ne [list $clock_name]} {
@@ -240,6 +242,7 @@ foreach clock_name $clock_names {
     dict lappend groups all $arrival
     dict lappend groups $kind $arrival
     if {$kind ne "gate"} {
+      lappend levels $stage
       dict lappend groups registers $arrival
       dict lappend groups [expr {$depth > 0 ? "gated" : "ungated"}] $arrival
     }
@@ -274,6 +277,13 @@ foreach clock_name $clock_names {
     puts "clock-tree: $session: $clock_name: note: [llength $others] other loads of the tree, such as [lrange $others 0 4]"
     lappend rows [list $clock_name other loads [llength $others] "" "" "" ""]
   }
+
+  # Give the tree's levels, the cells between the source and each register
+  set level_low [tcl::mathfunc::min {*}$levels]
+  set level_high [tcl::mathfunc::max {*}$levels]
+  set level_mean [format %.1f [expr {[tcl::mathop::+ {*}$levels] / double([llength $levels])}]]
+  puts "clock-tree: $session: $clock_name: levels from the source to a register: $level_low to $level_high, mean $level_mean"
+  lappend rows [list $clock_name levels registers [llength $levels] $level_low $level_mean $level_high [expr {$level_high - $level_low}]]
 
   # Tabulate the insertion delay of each group of sinks
   puts [format "clock-tree: %s: %-5s %-9s %6s %7s %7s %7s %7s" $session $clock_name group sinks min mean max skew]

@@ -34,16 +34,19 @@ proc port_cone { port_name } {
   return $cells
 }
 
+# Wire capacitance from which a net keeps its driver, about 0.5 mm of wire
+set ::long_net_ff 100
+
 # Size down cells on paths with setup slack to spare, keeping the given setup margin on the
-# global route's parasitics, which read pessimistic against the extracted wires. The reset ports'
-# trees are left alone, because their bypass under test_mode is timed only in scan shift, which
+# global route's parasitics. The trees of the given ports (the resets and scan_en) are left
+# alone, because the reset bypass under test_mode and scan_en are timed only in scan shift, which
 # the flow's constraints do not hold, and so are the cells at the ports, since removing a port
 # buffer fails sign-off. Sizing down can take hold slack from a neighbour's path, so hold is
 # repaired to the flow's margin afterwards.
-proc recover_power { setup_margin reset_ports } {
+proc recover_power { setup_margin kept_ports } {
   set block [ord::get_db_block]
   set cells {}
-  foreach port $reset_ports {
+  foreach port $kept_ports {
     lappend cells {*}[port_cone $port]
   }
 
@@ -57,16 +60,33 @@ proc recover_power { setup_margin reset_ports } {
       lappend cells [$iterm getInst]
     }
   }
+
+  # Keep the drivers of long nets. Their extracted load reads up to 17% over the estimate, and a
+  # smaller driver there ended over its capacitance or slew limit after routing with no repair
+  # left to see it (a buf_1 at 303.8 fF against 300 fF on a channel net of the top).
+  estimate_parasitics -global_routing
+  set scene [sta::cmd_scene]
+  set long_nets 0
+  foreach net [get_nets -quiet *] {
+    if { [$net wire_capacitance $scene max] < $::long_net_ff * 1e-15 } {
+      continue
+    }
+    incr long_nets
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend cells [$block findInst [get_full_name [get_property $pin instance]]]
+    }
+  }
+  puts "recover_power: $long_nets nets of $::long_net_ff fF of wire or more keep their drivers"
+
   set kept {}
   foreach inst $cells {
-    if { ![$inst isDoNotTouch] } {
+    if { $inst != "NULL" && ![$inst isDoNotTouch] } {
       $inst setDoNotTouch 1
       lappend kept $inst
     }
   }
-  puts "recover_power: [llength $kept] cells of the reset trees and at the ports kept as they are"
+  puts "recover_power: [llength $kept] cells of the reset and scan_en trees, at the ports and on long nets kept as they are"
 
-  estimate_parasitics -global_routing
   puts "recover_power: before"
   report_power -scene slow
   report_worst_slack -max

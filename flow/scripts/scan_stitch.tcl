@@ -297,8 +297,19 @@ proc scan_stitch_chains { args } {
     }
     set net [$port getNet]
     if { $net == "NULL" } {
+      # Give an unread scan input a port buffer of its own. Port buffering ran before the chains
+      # existed, and sign-off wants a buffer at every port that switches.
       set net [odb::dbNet_create $block [lindex $scan_ins $chain]]
       $port connect $net
+      set stem [string map {[ _ ] {}} [lindex $scan_ins $chain]]
+      lassign [dict get $options -buffer_cell] buffer_name buffer_input buffer_output
+      set buffer [odb::dbInst_create $block [$db findMaster $buffer_name] "${stem}_buffer"]
+      set box [$port getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm $buffer_input] connect $net
+      set net [odb::dbNet_create $block "${stem}_chain"]
+      [$buffer findITerm $buffer_output] connect $net
     }
     set previous ""
     foreach inst $members {

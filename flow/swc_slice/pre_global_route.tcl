@@ -1,5 +1,8 @@
 # Antenna diodes at the slice inputs
 
+# Estimate the wires from here on as extraction reads them
+source $::env(SWC_ROUTE_ESTIMATES)
+
 # Put a diode beside each input pin, so that the top's wires into the slice end on a diode
 # whatever their length. The abstract gives the top each pin's diode area.
 set block [ord::get_db_block]

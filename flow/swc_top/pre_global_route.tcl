@@ -1,5 +1,8 @@
 # Global routing set-up
 
+# Estimate the wires from here on as extraction reads them
+source $::env(SWC_ROUTE_ESTIMATES)
+
 source [file join [file dirname [info script]] geometry.tcl]
 
 # Open the vertical layers in the slice channels and the horizontal ones at their mouths, since every
