@@ -50,7 +50,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
 # Clock tree
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
-export SWC_CTS_MAX_SKEW = 0.15
+export SWC_CTS_MAX_SKEW = 0.10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

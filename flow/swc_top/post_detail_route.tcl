@@ -2,16 +2,37 @@
 
 # Delay cells from the most delay to the least; a hold cell moves only down this list
 set ::ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
-# Aim 0.02 ns under the 0.20 ns bound, because the stage reads the output ports against the
-# reference register chosen after the tree, which can sit that much early against the one that
-# the routed tree gives.
+# Aim 0.02 ns under the 0.20 ns bound, because a net routed again can read that much off what
+# the round before expected.
 set ::limit 0.18
 
-# Aim and keep 0.07 ns lower at an output port. The stage times the ports against the reference register
-# that was chosen after the tree, and on the routed tree that register is clocked about 0.07 ns
-# later than the one that sign-off and the hold report choose, so a response output that reads
-# 0.145 ns here reads 0.213 ns there.
-set ::port_offset 0.07
+# The stage times the ports against the reference register that was chosen after the tree, and
+# sign-off and the hold report choose it again on the routed tree, near the mean arrival. The
+# first one's lead or lag on that mean moves every port path's hold slack by as much (0.07 ns on
+# one build, where a response output read 0.145 ns here and 0.213 ns in the report), so it is
+# measured and the aim and margin of a port path are moved by it.
+proc port_offset {} {
+  set stream [open $::env(RESULTS_DIR)/5_1_grt.sdc]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {clock \[get_clocks \{vclk\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> reference] } {
+    error "hold trim: no vclk port delay with a reference pin in 5_1_grt.sdc"
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set master [[[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]] getMaster]
+    if { [$master isBlock] || [lsearch -exact [lmap clock [get_property $pin clocks] { get_name $clock }] vclk] < 0 } {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_min]
+  }
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  set offset [expr { [get_property [get_pins $reference] arrival_min] - $mean }]
+  puts [format "hold trim: port reference %s, %+.3f ns from the mean vclk arrival of %d registers" \
+    $reference $offset [llength $arrivals]]
+  return $offset
+}
+
 # Keep 0.06 ns on the extracted wires. The flow's margin of 0.1 ns allows for the estimate, which
 # is gone here, and the kit's step from dlygate4sd3 down to dlygate4sd2 is about 0.18 ns at the
 # fast corner, so a 0.1 ns margin left paths of 0.25 ns with no smaller cell to take.
@@ -23,12 +44,13 @@ proc hold_slack { inst } {
 }
 
 proc trim_round { round } {
-  global ladder limit margin port_offset
+  global ladder limit margin
   # time the routed wires as the final report extracts them
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
   write_spef $spef
   read_spef $spef
+  set offset [port_offset]
 
   # collect the hold cells on the extracted wires
   set block [ord::get_db_block]
@@ -44,7 +66,7 @@ proc trim_round { round } {
   }
   puts "hold trim $round: [llength $cells] hold cells on the extracted wires"
 
-  # Give each hold cell whose worst path keeps more than the limit the smallest delay that still
+  # Give each hold cell whose worst path keeps more than the aim the smallest delay that still
   # keeps the margin. Global route pads to the margin with whole delay cells, and the largest adds
   # about 0.34 ns at the fast corner, so a path that needed a little lands well above the limit.
   set changed {}
@@ -54,10 +76,31 @@ proc trim_round { round } {
     set slack [hold_slack $inst]
     set aim $limit
     set keep $margin
-    set output_net [[$inst findITerm X] getNet]
-    if { $output_net != "NULL" && [llength [$output_net getBTerms]] } {
-      set aim [expr { $limit - $port_offset }]
-      set keep [expr { $margin - $port_offset }]
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set path [lindex [find_timing_paths -path_delay min -through $pin -group_path_count 1] 0]
+    if { [get_property [get_property $path endpoint] is_port] } {
+      set aim [expr { $limit - $offset }]
+      set keep [expr { $margin - $offset }]
+    } elseif { [get_property [get_property $path startpoint] is_port] } {
+      set aim [expr { $limit + $offset }]
+      set keep [expr { $margin + $offset }]
+    }
+    # Give a cell whose path keeps less than the margin on the extracted wires a larger delay
+    if { $slack < $keep } {
+      set original [[$inst getMaster] getName]
+      foreach larger [lreverse [lrange $ladder 0 [expr { [lsearch -exact $ladder $original] - 1 }]]] {
+        replace_cell [get_cells [$inst getName]] $larger
+        set trial [hold_slack $inst]
+        if { $trial >= $keep || $larger eq [lindex $ladder 0] } {
+          break
+        }
+      }
+      if { [[$inst getMaster] getName] ne $original } {
+        lappend changed $inst
+        puts [format "hold trim $round: %s %s to %s, hold slack %.3f to %.3f ns" \
+          [$inst getName] $original [[$inst getMaster] getName] $slack [hold_slack $inst]]
+      }
+      continue
     }
     if { $slack <= $aim } {
       continue
@@ -100,7 +143,7 @@ proc trim_round { round } {
       }
     }
   }
-  puts "hold trim $round: $over hold cells above their aim, [llength $changed] given a smaller delay"
+  puts "hold trim $round: $over hold cells above their aim, [llength $changed] cells changed"
 
   # Note the nets of the changed and removed cells, then take the removed ones out
   set nets {}
