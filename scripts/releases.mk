@@ -2,8 +2,10 @@
 
 # Release 1.0 is the design commit 8eff78a. Release 1.1 is 30170b2, release 1.0 with ECO 1 made on
 # its routed top (a third level, swc_top_eco1, whose make signoff also builds release 1.0).
+# Release 1.2 is 5e379c8, a respin from RTL.
 RELEASE_COMMIT_1.0 := 8eff78a
 RELEASE_COMMIT_1.1 := 30170b2
+RELEASE_COMMIT_1.2 := 5e379c8
 RELEASE ?=
 RELEASE_TARGETS ?= signoff handoff handoff-check
 release_tree = $(BUILD)/release-$(RELEASE)
@@ -14,7 +16,7 @@ release_tree = $(BUILD)/release-$(RELEASE)
 # and run its targets there, one after another. The tree needs this checkout's history.
 rebuild-release:
 	@if [ -z "$(RELEASE_COMMIT_$(RELEASE))" ]; then \
-		echo "rebuild-release: give RELEASE=1.0 or RELEASE=1.1"; exit 1; fi
+		echo "rebuild-release: give RELEASE=1.0, RELEASE=1.1 or RELEASE=1.2"; exit 1; fi
 	@echo "rebuild-release: release $(RELEASE) from commit $(RELEASE_COMMIT_$(RELEASE)) in $(release_tree)"
 	rm -rf $(release_tree)/source
 	mkdir -p $(release_tree)/source $(release_tree)/build
