@@ -18,10 +18,16 @@ CLOCK_TREE_TOP_SDC := $(TOP_SDC)
 CLOCK_TREE_TOP_CLOCKS := vclk hclk
 CLOCK_TREE_SLICE_VIEWS = $(abspath $(SLICE_FLOW))/views
 
+# Skew of each clock at a level's flops at the slow corner: the specification's limit at the top,
+# none at the slice
+CLOCK_TREE_SKEW_LIMIT_swc_top ?= 0.30
+CLOCK_TREE_SKEW_LIMIT_swc_slice ?=
+
 # Report one corner of a level in a session of its own, with its log in FOLDER/CORNER.log:
 # $(call clock_tree_session,CONFIG,FLOW,SDC,NETLIST,OPTIONS,LEVEL,CLOCKS,CORNER,FOLDER)
 # The flow's reports and objects go to FOLDER too, so that nothing is written beside another build.
 clock_tree_session = CLOCK_TREE_LEVEL=$(6) CLOCK_TREE_CLOCKS='$(7)' CLOCK_TREE_MODE=$(CLOCK_TREE_MODE) \
+	CLOCK_TREE_SKEW_LIMIT=$(CLOCK_TREE_SKEW_LIMIT_$(6)) \
 	CLOCK_TREE_DATABASE=$(abspath $(2))/results/6_final.odb CLOCK_TREE_SPEF=$(abspath $(2))/results/6_final.spef \
 	CLOCK_TREE_SDC=$(abspath $(3)) CLOCK_TREE_CSV=$(abspath $(9))/$(8).csv \
 	$(call flow_script,$(1),$(2),$(3),$(4),$(5) CORNERS=$(8) REPORTS_DIR=$(abspath $(9)) OBJECTS_DIR=$(abspath $(9)),scripts/clock_tree.tcl,$(9),$(8)) \
@@ -116,6 +122,7 @@ clock-tree-selftest:
 	$(call clock_tree_expect,good,0,clock-tree: swc_slice: PASS,)
 	@grep -q -E '^swc_slice,$(CLOCK_TREE_MODE),fast,vclk,sinks,all,[1-9]' $(CLOCK_TREE_SELFTEST)/good/swc_slice.csv || \
 		{ echo "clock-tree-selftest: good/swc_slice.csv has no row of all vclk sinks at the fast corner"; exit 1; }
+	$(call clock_tree_expect,skew_limit,2,swc_slice slow: FAIL vclk skew [0-9.]+ ns at the flops,CLOCK_TREE_SKEW_LIMIT_swc_slice=0.01)
 	$(call clock_tree_expect,unknown_clock,2,FAIL clock xclk is not defined by swc_slice.sdc,CLOCK_TREE_SLICE_CLOCKS='vclk xclk')
 	$(call clock_tree_expect,extra_clock,2,FAIL clock xclk of extra_clock.sdc is not among the clocks,\
 		CLOCK_TREE_SLICE_SDC=$(CLOCK_TREE_SELFTEST)/extra_clock.sdc)

@@ -299,6 +299,13 @@ foreach clock_name $clock_names {
     }
     puts [format "clock-tree: %s: %-5s %-9s %6d %7s %7s %7s %7s" $session $clock_name $group {*}$row]
   }
+
+  # Hold the flops' skew at the slow corner to the limit, where one is given
+  set flop_skew [lindex [spread [dict get $groups flop]] 4]
+  if {$corner eq "slow" && [info exists ::env(CLOCK_TREE_SKEW_LIMIT)] && $::env(CLOCK_TREE_SKEW_LIMIT) ne ""
+      && $flop_skew ne "" && $flop_skew > $::env(CLOCK_TREE_SKEW_LIMIT)} {
+    fail "$clock_name skew $flop_skew ns at the flops, above $::env(CLOCK_TREE_SKEW_LIMIT) ns"
+  }
 }
 
 # Check that no clocked register pin was missed

@@ -5,6 +5,8 @@
 FLAT := $(BUILD)/flat
 FLAT_THREADS := 3
 FLAT_PATHS := 10
+# Skew of each clock over both levels at the slow corner, the specification's limit for vclk
+FLAT_SKEW_LIMIT := 0.40
 FLAT_SESSIONS := slow/func slow/shift fast/func fast/shift
 
 FLAT_TOP_NETLIST ?= $(TOP_FLOW)/results/6_final.v
@@ -24,7 +26,7 @@ flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP=swc_top FLAT_LEFS='$(FLA
 	FLAT_LIBS='$(FLAT_LIBS_$(1))' FLAT_SETRC=$(PLATFORM_DIR)/setRC.tcl \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
-	FLAT_SDC=$(TOP_SDC) FLAT_PATHS=$(FLAT_PATHS) \
+	FLAT_SDC=$(TOP_SDC) FLAT_PATHS=$(FLAT_PATHS) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 	FLAT_REPORT=$(3)/$(1)_$(2).rpt FLAT_SUMMARY=$(3)/$(1)_$(2).txt $(4) \
 	$(FLAT_TCL) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 
@@ -87,4 +89,5 @@ flat-timing-selftest: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(PLATFORM_READY
 	$(call flat_expect,sram_liberty_missing,FAIL [0-9]+ cells have no Liberty view,FLAT_LIBS=$(firstword $(FLAT_LIBS_slow)))
 	$(call flat_expect,tight_period,FAIL negative slack: setup,FLAT_SDC=$(FLAT)/selftest/tight_period.sdc)
 	$(call flat_expect,virtual_clocks,FAIL no clocked register pin has a clock,FLAT_SDC=$(FLAT)/selftest/virtual_clocks.sdc)
+	$(call flat_expect,skew_limit,FAIL clock skew: vclk skew [0-9.]+ ns over both levels,FLAT_SKEW_LIMIT=0.05)
 	@echo "flat-timing-selftest: every bad input failed with its finding"

@@ -161,6 +161,7 @@ foreach pin [all_registers -clock_pins] {
   lappend sinks [list $pin_clocks [string match u_slice* [get_full_name $pin]] $memory $arrival]
 }
 set measured 0
+set skew_misses {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   foreach level {top slices all srams} {
@@ -186,6 +187,9 @@ foreach clock [all_clocks] {
     puts $clock_stream $row
     puts "flat-timing: $session: clock $row"
     incr measured
+    if {$level eq "all" && $corner eq "slow" && [info exists ::env(FLAT_SKEW_LIMIT)] && $high - $low > $::env(FLAT_SKEW_LIMIT)} {
+      lappend skew_misses [format "%s skew %.3f ns over both levels, above %s ns" $clock_name [expr {$high - $low}] $::env(FLAT_SKEW_LIMIT)]
+    }
   }
 }
 close $clock_stream
@@ -257,7 +261,7 @@ foreach {what value} [list "setup" $setup_slack "hold" $hold_slack] {
     lappend negative "$what [format %.3f $value] ns"
   }
 }
-set verdict [expr {[llength $negative] ? "FAIL" : "PASS"}]
+set verdict [expr {[llength $negative] || [llength $skew_misses] ? "FAIL" : "PASS"}]
 set row [format "%-5s %-6s %8.3f %9.3f %8.3f %9.3f %10.3f %10.3f  %s" $corner $mode \
   $setup_slack $setup_tns $hold_slack $hold_tns $edge_setup_slack $edge_hold_slack $verdict]
 set stream [open $summary w]
@@ -267,5 +271,8 @@ puts "flat-timing: $session: setup [format %.3f $setup_slack] ns (TNS [format %.
   hold [format %.3f $hold_slack] ns (TNS [format %.3f $hold_tns]), paths in $report"
 if {[llength $negative]} {
   fail "negative slack: [join $negative {, }]"
+}
+if {[llength $skew_misses]} {
+  fail "clock skew: [join $skew_misses {, }]"
 }
 puts "flat-timing: $session: PASS"
