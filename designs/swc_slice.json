@@ -42,7 +42,8 @@
       "+test=mix +seed=1",
       "+test=mix +seed=2",
       "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset +seed=2 +test_mode=1 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset +seed=2 +test_mode=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=restart +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -163,6 +163,17 @@ module swc_slice_tb;
   int         credits;
   longint     last_slot;
 
+  // A top may drive any inv_slot while inv_valid is low; runs that set this take one from a sequence of their own
+  bit              random_idle_slot;
+  longint unsigned idle_slot_state;
+
+  function automatic logic [3:0] idle_slot();
+    idle_slot_state ^= idle_slot_state << 13;
+    idle_slot_state ^= idle_slot_state >> 7;
+    idle_slot_state ^= idle_slot_state << 17;
+    return idle_slot_state[63:60];
+  endfunction
+
   // Delays that the specification leaves open, fixed by the calibration
   int wb_free_delay;
   int wb_empty_delay;
@@ -301,7 +312,10 @@ module swc_slice_tb;
     req_row <= 5'(current.row);
     req_x <= 8'(current.x);
     inv_valid <= current.invalidate;
-    inv_slot <= 4'(current.inv_slot);
+    if (random_idle_slot && !current.invalidate)
+      inv_slot <= idle_slot();
+    else
+      inv_slot <= 4'(current.inv_slot);
     flush_clear <= current.flush;
     wr_valid <= current.entry;
     wr_row <= 5'(current.entry_row);
@@ -1282,6 +1296,96 @@ module swc_slice_tb;
     mix_read_back();
   endtask
 
+  // Reads of one row parity and rewrites of valid words, mostly of that parity, with slots as the slice asks
+  task automatic rewrite_cycle(int parity);
+    if (slot_allowed() && seen_slot_req && chance(50))
+      plan_slot();
+    else if (!(current.read && is_unaligned(current.x)) && chance(85))
+      plan_read(2 * random_below(ROWS / 2) + parity, chance(30) ? random_below(256) : 8 * random_below(GROUPS));
+    if (credits > 0 && chance(60))
+      plan_entry(2 * random_below(ROWS / 2) + (chance(80) ? parity : 1 - parity), random_below(GROUPS),
+                 random_data());
+    tick();
+  endtask
+
+  // Run the traffic for a while, then until entries wait and a read is in flight
+  task automatic rewrite_traffic(int parity, int cycles);
+    int waited = 0;
+    repeat (cycles)
+      rewrite_cycle(parity);
+    while ((model.entries.size() < 2 || model.reads.size() + model.results.size() == 0) && waited < WAIT_LIMIT) begin
+      rewrite_cycle(parity);
+      waited++;
+    end
+  endtask
+
+  // Write one group of each slot in every row, left (0) or right (1)
+  task automatic write_half(int half);
+    for (int row = 0; row < ROWS; row++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        while (credits == 0)
+          tick();
+        plan_entry(row, 2 * slot + half, random_data());
+        tick();
+      end
+    end
+    wait_credits();
+  endtask
+
+  // Read every word of one half beside a written word of the other half, and count the results that were valid
+  task automatic read_half(int half, output int valid_results);
+    valid_results = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        plan_read(row, half == 1 ? 16 * slot : 16 * slot - 8);
+        tick();
+        valid_results += seen_ok;
+      end
+    end
+    repeat (RESULT_EDGES + 1) begin
+      tick();
+      valid_results += seen_ok;
+    end
+  endtask
+
+  // A vclk reset clears every valid bit. Fill the window, reset it in mid-traffic and read each word
+  // beside a word written after the reset, so that only the word's own bit decides. Every read must wait.
+  task automatic run_restart();
+    calibrate();
+    random_idle_slot = 1'b1;
+    $display("restart: filling the window");
+    for (int slot = 0; slot < SLOTS; slot++)
+      write_slot(slot);
+    for (int half = 0; half < 2; half++) begin
+      int other = 1 - half;
+      string checked = half == 0 ? "left" : "right";
+      string written = half == 0 ? "right" : "left";
+      int valid_results;
+      rewrite_traffic(half, 100 + random_below(100));
+      $display("restart: reset at edge %0d with every word valid, %0d entries waiting and %0d reads in flight",
+               edge_no, model.entries.size(), model.reads.size() + model.results.size());
+      reset_now("in mid-traffic", 1'b1);
+      finish_reset(RESET_CYCLES + random_below(3));
+
+      $display("restart: writing the %s words, then reading each %s word beside one", written, checked);
+      write_half(other);
+      read_half(half, valid_results);
+      if (valid_results != 0)
+        fail($sformatf("restart: %0d reads of words not written since the reset found them valid", valid_results));
+
+      $display("restart: writing the %s words and reading the window back", checked);
+      write_half(half);
+      for (int row = 0; row < ROWS; row++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          plan_read(row, 16 * slot + 8 * random_below(2));
+          tick();
+        end
+      end
+      idle(RESULT_EDGES + 1);
+    end
+    random_idle_slot = 1'b0;
+  endtask
+
   // Main
   initial begin
     int seed;
@@ -1304,6 +1408,8 @@ module swc_slice_tb;
     checking = 1'b0;
     credits = WB_ENTRIES;
     last_slot = -100;
+    random_idle_slot = 1'b0;
+    idle_slot_state = 64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) << 32);
     wb_free_delay = 0;
     wb_empty_delay = 0;
 
@@ -1327,6 +1433,7 @@ module swc_slice_tb;
       "held": run_held();
       "mix": run_mix();
       "reset": run_reset();
+      "restart": run_restart();
       default: fail({"unknown test ", test_name});
     endcase
     idle(8);
