@@ -2254,6 +2254,54 @@ module swc_tb;
         fail($sformatf("no read accepted at offset %0d from beat 0", offset));
     $display("[%s] longest wait from a beat to the response of a read held for it: %0d cycles",
              test_name, max_refill_to_response);
+    invalidate_every_group();
+  endtask
+
+  // Refill every slot once more. Each word of the slot in local rows 1 to 8 (one group of one slice
+  // each) is read while its beat is still to come, beside words that are already written, so only
+  // that slice's clear of that group holds the read. The DMA waits long enough for any other word to
+  // be written, and every such read must wait for its beat.
+  localparam int INV_CHECK_WAIT = 2 * WB_AGE_LIMIT;
+
+  task automatic invalidate_every_group();
+    $display("[%s] every slot refilled again, each slice's word of each group read before its beat", test_name);
+    for (int column = 0; column < SLOTS; column++) begin
+      int slot;
+      slot = dma_slot;
+      refill(1, 0, 8);
+      for (int check = 0; check < 8; check++) begin
+        int slice;
+        int half;
+        int row;
+        int beat;
+        int y;
+        int x;
+        int tag;
+        int tags[$];
+        slice = check / 2;
+        half = check % 2;
+        row = 1 + check;
+        beat = 8 * row + 2 * slice + half;
+
+        // slices up to this one read local row l, the later ones l-1, and the left word goes with the right word of the slot before
+        y = 4 * row + slice - 3;
+        x = half == 1 ? 16 * slot : (16 * slot + 248) % 256;
+        deliver_to(beat);
+        tag = queue_request(y, x);
+        tags = '{tag};
+        wait_requests_accepted(tags);
+        wait_vclk(INV_CHECK_WAIT);
+        if (tag_response.exists(tag))
+          fail($sformatf("slice %0d returned group %0d of local row %0d before its beat, slot %0d", slice,
+                         2 * slot + half, row, slot));
+        dma_stop_at = beat + 1;
+        wait_tag(tag, WRITE_BOUND + 4 * LATENCY);
+        expect_latency(tag, 1, $sformatf("slice %0d, group %0d of local row %0d after the slot's invalidation",
+                                         slice, 2 * slot + half, row));
+      end
+      dma_stop_at = -1;
+      wait_dma_done();
+    end
   endtask
 
   // Run 10: random traffic
