@@ -516,3 +516,241 @@ by the reasoning of the sections above and not by proof:
   of waiting. The slice's own bench catches the same change (run ``mix``), and the top's bench at
   this draw does not, so it is a weakness of the top's bench. It changes the bits' next state as
   well as the gate's enable.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the RTL of release 1.2, so every draw holds the same mutants as in the section
+above. The benches gained two tests, each written from the specification and from Screech-SWC ports and
+registers, for
+survivors that legal traffic can reach. All four draws were run on the benches as committed at
+``bbc4fad``::
+
+    signoff run signoff/swc_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out DIR
+    signoff run signoff/swc_slice.toml -j 4 --only lock,design,bench,coverage,mutants --seed 2 --out DIR
+    signoff run signoff/swc_top.toml -j 4 --only lock,design,bench,coverage,mutants --out DIR
+    signoff run signoff/swc_top.toml -j 4 --only lock,design,bench,coverage,mutants --seed 2 --out DIR
+
+The run ids are mutants-d-slice-13, mutants-s2-slice-13, mutants-d-top-13 and mutants-s2-top-13.
+
+New tests
+~~~~~~~~~
+
+The slice testbench has a ninth run, ``restart``. A ``vclk`` reset clears every valid bit (the
+specification, section Resets), so a word that has not been written since the reset must not be found valid. The
+run fills the whole window, keeps reads, unaligned reads and rewrites going until entries wait and
+reads are in flight, and resets the slice there. It then writes one word of each pair and reads
+every other word beside a written one, so that the result flag depends on that word's own valid
+bit alone, and every such read must come back with ``rsp_ok`` at 0. After the missing words are
+written, the whole window is read back. This is done twice, once for the left and once for the
+right words, so all 1,024 valid bits are checked after a reset. In this run the bench also drives
+a random ``inv_slot`` in every cycle without ``inv_valid``, which a top may do, since the port
+means nothing then.
+
+The top testbench can list no more runs, so the ``invalidate`` run was extended. After its 24
+columns it refills all 16 slots once more. In each column, the words of local rows 1 to 8 are read
+one at a time while their beat is still to come: one slice and one group each, so all four slices
+and both groups of the slot are covered. Each read is placed beside words that are already
+delivered, as the ``valid`` run does, and the DMA waits 64 cycles before it sends the beat, which
+is long enough for every other word of the read to be written. Every such read must wait for its
+beat, and it must not return while the DMA waits.
+
+Each new check was seen to fail on a copy of the RTL in the build folder with the mutant applied
+by hand, and to pass on the RTL, both in the simulator and in Verilator. The top's copy was run
+with ``tools/sim/run_bench.sh --design FILE invalidate`` (and ``--verilator``), where ``FILE`` is
+a copy of ``designs/swc_top.json`` that names the copy. ``tools/sim/run_bench.sh`` builds
+``swc_tb`` only, so the slice's copy was built by hand from the files of
+``designs/swc_slice.json`` with the copy in place of ``rtl/swc_valid_array.sv``, and run with
+``+test=restart +seed=1``. The mutated bits were read from the netlist that the sign-off command
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Check
+     - Mutant by hand
+     - First failing lines
+   * - Slice, ``restart``
+     - ``valid_bits[16][5]`` never reset, survivor 21 of the slice's ``--seed 2`` draw
+     - ``rsp_ok 1, expected 0``, then ``restart: 1 reads of words not written since the reset
+       found them valid``
+   * - Slice, ``restart``
+     - ``inv_valid`` stuck at 1 in the clear of group 5, mutant 96 of the slice's ``--seed 2``
+       draw
+     - ``slot_req 1 with no rule asking (5 entries)``, then ``rsp_ok 0, expected 1``
+   * - Top, ``invalidate``
+     - slot compare of the clear stuck at 0 for slot 7 in slice 2 (group 14, and group 15 in a
+       second copy), survivor 94 of the top's ``--seed 2`` draw
+     - ``data of request y 19 x 104 accepted at edge 25609, latency 16: lane 3 seen
+       b6e6ca857bf88b24 ... [1 VERSION_PENDING must 25240 ...]``, then ``slice 2 returned group
+       14 of local row 5 before its beat, slot 7``
+
+The same mutants were also drawn by the sign-off runs below and caught by these runs there. The
+``reset`` run of the slice testbench passes on the first copy. A read shows the stale bit only
+when every other word that it covers was written after the reset, which the new run arranges for
+every word.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Release 1.2
+     - Release 1.3
+   * - Slice, default draw, all modules
+     - 29 of 30
+     - 29 of 30
+   * - Slice, default draw, control logic
+     - 19 of 20
+     - 19 of 20
+   * - Slice, ``--seed 2``, all modules
+     - 28 of 30
+     - 29 of 30
+   * - Slice, ``--seed 2``, control logic
+     - 19 of 20 by the slice's own bench, 20 of 20 with the top's bench
+     - 20 of 20, by the slice's own bench alone
+   * - Top, default draw, all modules
+     - 28 of 30
+     - 28 of 30
+   * - Top, default draw, control logic
+     - 19 of 20
+     - 19 of 20
+   * - Top, ``--seed 2``, all modules
+     - 22 of 30
+     - 22 of 30
+   * - Top, ``--seed 2``, control logic
+     - 17 of 20
+     - 18 of 20
+
+Both levels meet both bars at the default draw, which a release judges. The slice meets both bars
+at ``--seed 2`` as well. The top misses the bar of 26 over all modules at ``--seed 2``, and each of
+its eight survivors there lies beyond what legal traffic at the top's ports can reach, as below.
+Every bench run passes, and coverage stays at 100% of lines and branches at both levels.
+
+Survivors
+~~~~~~~~~
+
+Slice, default draw:
+
+* Survivor 3, the clock of valid group 13's gate inverted (``rtl/swc_clock_gate.sv:10``). The
+  group's bits then load at the falling ``vclk`` edge, half a cycle early, with the same data. A
+  write cannot show it, because a word is never written in the cycle in which a read looks it up
+  (the read holds both macros of its row parity). A clear can: a read issued in the same cycle as
+  an invalidation of slot 6 finds the cleared bits instead of the old ones. The specification
+  leaves that case open (such a read may find the old or the new valid bits, section Verification
+  figures), and Screech-SWC ports and registers lets a request accepted before ``a+4`` return the
+  old data or wait (section Where requests meet), so no check may demand either outcome.
+* Survivor 110, ``ok_e2`` never reset (``rtl/swc_slice.sv:190``), as in releases 1.1 and 1.2.
+
+Slice, ``--seed 2``:
+
+* Survivor 3, ``word_second`` never reset (``rtl/swc_slice.sv:228``), as before.
+
+``ok_e2`` and ``word_second`` are loaded at every edge from registers that the reset holds at 0
+(``read_valid``, and ``bank_word`` with ``bank_e3``), so the first ``vclk`` edge inside a reset
+loads them with their reset values, while the registers after them (``ok_e3``, ``rsp_ok`` and
+``rsp_data``) are held in reset at that edge. No output differs unless a reset ends before the next
+edge. Every reset of a slice spans edges: ``vrst_n`` is low for at least four ``vclk`` cycles
+(the specification, section Resets), each stage of the reset path asserts asynchronously and releases on an
+edge, and in test mode the slice's reset comes straight from ``vrst_n``. Copies of the RTL with
+each of the two mutants applied by hand pass all nine runs of the slice testbench, the new
+``restart`` run included, whose resets fall with reads in flight.
+
+Top, default draw (the three survivors of release 1.2):
+
+* Survivor 17, bit 3 of entry 5's age stuck at 0 in the limit compare of slice 0. The age counts
+  from 0 and stops at 32, so a value with bit 3 set lies in 8 to 15 or 24 to 31, and the compare
+  with 32 fails either way. The request fires at the same step.
+* Survivor 21, ``over_threshold`` of slice 1 stuck at 0. At the top a slice gets the left and
+  right word of one local row at two consecutive beats in every eight, and consecutive rows
+  alternate their parity. Entries wait only for the macros of the row parity being read, because
+  a read uses the macros of one parity, so they collect at one pair in 16 cycles. Six such entries
+  take 34 cycles to arrive, and the age rule asks for a slot at 32. Entries of the other parity are
+  written as soon as a cycle leaves their macros free. The threshold therefore never asks first at the top,
+  and only the slice testbench, which can hold a slot back, reaches it. This is reasoning over the
+  arrival rate, not a proof.
+* Survivor 100, bit 2 of the age step inverted in slice 3, which still reaches 32 at the 32nd
+  step (section The release draw at the top).
+
+Top, ``--seed 2``:
+
+* Survivor 1, ``read_x`` of slice 2 never reset, and survivor 7, ``holding_replay_count`` never
+  reset, as in section The release draw at the top.
+* Eight survivors in the write buffers, six over all modules and two in control logic, each of
+  them in an entry that the top never loads. The entries were read from the mutated netlist that
+  the sign-off command writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 32 48
+
+   * - Survivor
+     - Slice
+     - Place
+     - Change
+   * - 2
+     - 1
+     - ``rtl/swc_write_buffer.sv:218``
+     - bit 0 of the constant in entry 10's age step inverted, so its age stays at 0
+   * - 19
+     - 2
+     - ``rtl/swc_write_buffer.sv:55``
+     - bit 9 of entry 10's word inverted
+   * - 22
+     - 1
+     - ``rtl/swc_write_buffer.sv:143``
+     - entry 7 selected together with an older entry 4 of its macro
+   * - 23
+     - 2
+     - ``rtl/swc_write_buffer.sv:142``
+     - ``older[1][11]`` ignored in the selection of entry 11
+   * - 25
+     - 3
+     - ``rtl/swc_write_buffer.sv:132``
+     - entry 9 always a candidate for its macro
+   * - 26
+     - 2
+     - ``rtl/swc_write_buffer.sv:117``
+     - age order of entries 11 and 9 inverted
+   * - 91
+     - 2
+     - ``rtl/swc_write_buffer.sv:228``
+     - bit 3 of entry 7's age stuck at 1 (control logic)
+   * - 93
+     - 3
+     - ``rtl/swc_write_buffer.sv:218``
+     - entry 7's limit compare inverted, so its age stays at 0 (control logic)
+
+A write buffer loads its lowest free entry, so entry 7 is loaded only while seven entries wait.
+By the arrival rate above, entries of the parity being read collect at one pair in 16 cycles, the
+age rule asks for a slot 32 cycles after the oldest of them arrived, and the top grants it within
+the holdoff of six cycles and one spacing gap, because a slot goes ahead of replays and new
+requests. Each slot writes the oldest entry of each macro, which is a pair. No read pattern keeps
+all four macros busy, and a DMA that pauses only slows the arrival. That leaves at most six
+entries of one parity waiting, with a pair of the other parity counted for a cycle where the reads
+change parity. A probe bound into every write buffer (outside the repository) saw at most six
+entries in any slice over the 14 runs of the top's testbench, the new ``invalidate`` sweep
+included, and no entry above entry 5 was loaded. The top's testbench therefore cannot reach these
+mutants, and the ``--seed 2`` draw stays below the bar at the top. The slice testbench reaches
+these entries, but it drives a slice and cannot stand as an extra bench of the top.
+
+Bench run times
+~~~~~~~~~~~~~~~
+
+As the sign-off command runs them in Verilator, the nine runs of the slice testbench take 0.27 s
+together and the twelve runs of the top's testbench 7.0 s (``rtl_simulation_s`` of
+mutants-d-slice-13 and mutants-d-top-13). The ``invalidate`` run grew from 0.55 s to 0.88 s.
+In the simulator all nine slice runs pass in under 1 s each, and the twelve top runs in 22.7 s
+together (``tools/sim/run_bench.sh``).
+
+Not run
+~~~~~~~
+
+No full sign-off, gate-level simulation or release run was made for these bench changes, and the
+top's own release draw was not run again. The six top survivors in write-buffer entries are named
+by reasoning and a probe, not by a proof. ``runs/runs.csv`` holds timing and layout figures only,
+so no row was added for these runs.
