@@ -163,7 +163,7 @@ module swc_slice_tb;
   int         credits;
   longint     last_slot;
 
-  // A top may drive any inv_slot while inv_valid is low; runs that set this take one from a sequence of their own
+  // A top may drive any inv_slot while inv_valid is low. Runs that set this drive one from a sequence of their own.
   bit              random_idle_slot;
   longint unsigned idle_slot_state;
 
