@@ -10,7 +10,9 @@ views and notes of release 1.0. E1 to E5 came from the review of ECO 1
 (release 1.1) against the requirements, the released interface, the budgets
 and the ECO procedure. P1 to P4 came from the review of release 1.2 (power
 recovery) against the requirements, the rest of the plan, the budgets and the
-power targets, in which both power tables were recomputed.
+power targets, in which both power tables were recomputed. The review of
+release 1.3 (closure quality) has a table of its own below, whose rows C1 to C4
+are not the closure findings C1 to C8 of the first table.
 The fixes are part of the specification. Testbench runs are named by their
 ``+test`` argument, and those named in rows R1 to H4 pass in the sign-off bench
 run at ``WB_ENTRIES`` = 12. Rows E1 to E5 name the runs of the ECO level
@@ -425,3 +427,88 @@ new gates and the change between them, hold on the gate enables (the gate's
 early clock helps hold), the fallback of a superset enable from registered
 state, and the slice's power goal against the expected gains (about 19.5 to
 20 mW).
+
+Release 1.3 (closure quality)
+=============================
+
+The plan's section on release 1.3 was reviewed against the requirements, the
+rest of the plan and the released design's constraints, flow scripts and run
+records, for faults at mode changes and limits and against the budgets. The
+results of these rows go into the release 1.3 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Without its case analysis, ``scan_en`` in ``shift`` falls under the
+       slice's port split, 37.75 ns outside and 2.0 ns inside. It must reach
+       2,513 scan-enable pins, 45 gate enables and SRAM enables up to 1.3 mm
+       from its pin within that, where an earlier slice route missed the path
+       to one SRAM enable by 0.575 ns after repair. The flow no longer times
+       setup from ``scan_en``, and power recovery sized its tree down as logic
+       with slack to spare, as it had done to the ``rst_n`` tree, which then
+       missed its bound by 1.49 ns.
+     - high
+     - In ``shift`` the slice gives ``scan_en`` 27.75 ns outside, in its
+       constraints and in a port entry ahead of ``*`` in its sign-off
+       configuration. The top keeps the tester's 20 ns outside. Power
+       recovery keeps the ``scan_en`` tree at both levels as it keeps the
+       reset trees.
+     - ``slack`` in ``shift`` at both levels; ``make flat-timing`` in
+       ``shift``
+   * - C2
+     - Between ``vclk`` and ``hclk`` the ``shift`` mode kept only the 38 ns
+       bound and no hold check. Once capture paths are timed, a capture that
+       pulses both clocks lets an ``hclk`` flop change about 1.15 ns after its
+       clock while a ``vclk`` synchronizer samples at 3.0 to 3.4 ns, and no
+       check reports it. ``scan_en`` timed on ``vclk`` alone makes its paths
+       to the 104 ``hclk`` scan-enable pins crossings with their hold cut. The
+       chain's step between the clocks through its lockup latch is cut as
+       well.
+     - medium
+     - ``scan_en`` gets an input delay on ``hclk`` too. The specification
+       states that each capture pulses one clock, so no path between the
+       clocks is captured in test, and the crossings keep the bound and cut
+       hold that the sign-off command asks of them. The chains' steps between
+       the clocks are read with the clocks in phase by a report of the
+       project's own that fails on a negative slack.
+     - ``slack`` in ``shift``; ``make lockup-timing`` and
+       ``make lockup-timing-selftest``; the scan shift simulation
+   * - C3
+     - Leaving out the eleven late flops, release 1.2's other 1,629 top flops
+       still span 0.406 ns, and releases 1.0 and 1.1 signed off at 0.407 ns,
+       because the top's tree was built with no skew bound. Mending the late
+       branch alone cannot meet a 0.40 ns target, and the first draft applied
+       0.40 ns both at the top's flops and over both levels.
+     - medium
+     - The top's tree is built with a skew bound, as each slice's is. The
+       targets are 0.30 ns at the top's flops and 0.40 ns over both levels,
+       both at the slow corner.
+     - ``make clock-tree-top`` (limit 0.30 ns) and ``make flat-timing``
+       (limit 0.40 ns), each with its self-test case
+   * - C4
+     - The flow's mode gives ``ms_req_*`` and ``rf_*`` a minimum input delay of
+       -0.15 ns for flat timing, so hold repair pads those paths to the margin
+       in that mode, and they read 0.15 ns better in sign-off's ``func`` mode.
+       A bound of 0.20 ns on the hold slack of padded paths, read in ``func``,
+       fails by construction there, and trimming them gives back the
+       allowance that flat timing needs.
+     - medium
+     - The bound is read in the flow's own mode, with extracted parasitics at
+       the fast corner.
+     - ``make hold-padding-top`` and ``make hold-padding-selftest``
+
+In release 1.3 the review found sound power recovery at the top against the
+8.0 ns output budgets (port cells kept, 0.3 ns setup margin), the reset bypass
+in ``shift`` (the ``vrst_n`` bound and the ``test_mode`` case analysis are
+unchanged), ``scan_en`` to the top's own ``vclk`` scan-enable pins and gates,
+capture paths within one clock, the port budgets of ``shift`` against the
+constraints, the sign-off rule that an inserted enable takes more than one
+value across the modes, the hold-cell and power arithmetic, and the tests for
+the two survivors against the requirements.
