@@ -2,10 +2,14 @@
 
 # Release 1.0 is the design commit 8eff78a. Release 1.1 is 30170b2, release 1.0 with ECO 1 made on
 # its routed top (a third level, swc_top_eco1, whose make signoff also builds release 1.0).
-# Release 1.2 is 5e379c8, a respin from RTL.
+# Release 1.2 is 5e379c8, a respin from RTL. Its figures were recorded from its sign-off in the
+# later commit 81d8ec4, which changes nothing else that a build reads, so the rebuild takes
+# runs/signoff.csv from there; with the release commit's own file the record check compares the
+# rebuilt figures with release 1.1's.
 RELEASE_COMMIT_1.0 := 8eff78a
 RELEASE_COMMIT_1.1 := 30170b2
 RELEASE_COMMIT_1.2 := 5e379c8
+RELEASE_RECORD_1.2 := 81d8ec4
 RELEASE ?=
 RELEASE_TARGETS ?= signoff handoff handoff-check
 release_tree = $(BUILD)/release-$(RELEASE)
@@ -21,5 +25,6 @@ rebuild-release:
 	rm -rf $(release_tree)/source
 	mkdir -p $(release_tree)/source $(release_tree)/build
 	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(release_tree)/source
+	$(if $(RELEASE_RECORD_$(RELEASE)),git show $(RELEASE_RECORD_$(RELEASE)):runs/signoff.csv > $(release_tree)/source/runs/signoff.csv)
 	ln -sfn $(abspath $(release_tree))/build $(release_tree)/source/build
 	$(MAKE) -C $(release_tree)/source $(RELEASE_TARGETS)
