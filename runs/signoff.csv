@@ -3,37 +3,37 @@ swc_slice,bench_cycles,4652
 swc_slice,bench_read_cycles_per_mb,469
 swc_slice,bench_workload_end_ns,34781
 swc_slice,bench_workload_start_ns,10295
-swc_slice,cell_area_um2,281974
+swc_slice,cell_area_um2,281791
 swc_slice,core_area_um2,1.20973e+06
 swc_slice,die_area_um2,1.23112e+06
 swc_slice,excepted_endpoints,5034
-swc_slice,exceptions,6
-swc_slice,hold_slack_ns,0.046471
+swc_slice,exceptions,5
+swc_slice,hold_slack_ns,0.046995
 swc_slice,max_delays_ns,4
 swc_slice,period_ns,8.4175
-swc_slice,power_mw,18.7518
-swc_slice,setup_slack_ns,0.271552
+swc_slice,power_mw,18.7709
+swc_slice,setup_slack_ns,0.385018
 swc_slice,synth_cells,12292
-swc_slice,timed_endpoints,15741
-swc_slice,wire_length_um,1.22804e+06
+swc_slice,timed_endpoints,18599
+swc_slice,wire_length_um,1.23268e+06
 swc_top,bench_cycles,11301
 swc_top,bench_read_cycles_per_mb,469
 swc_top,bench_read_latency_cycles,8
 swc_top,bench_workload_end_ns,85614
 swc_top,bench_workload_start_ns,36633
-swc_top,cell_area_um2,193961
+swc_top,cell_area_um2,175472
 swc_top,core_area_um2,8.10015e+06
 swc_top,die_area_um2,8.3262e+06
-swc_top,excepted_endpoints,3654
-swc_top,exceptions,10
-swc_top,hold_slack_ns,0.027314
+swc_top,excepted_endpoints,7178
+swc_top,exceptions,9
+swc_top,hold_slack_ns,0.036426
 swc_top,max_delays_ns,46
 swc_top,period_ns,8.4175
-swc_top,power_mw,102.715
-swc_top,setup_slack_ns,1.0188
+swc_top,power_mw,102.281
+swc_top,setup_slack_ns,0.260043
 swc_top,synth_cells,4676
-swc_top,timed_endpoints,12539
-swc_top,wire_length_um,2.38773e+06
+swc_top,timed_endpoints,14445
+swc_top,wire_length_um,2.37799e+06
 swc_top_eco1,bench_cycles,11301
 swc_top_eco1,bench_read_cycles_per_mb,469
 swc_top_eco1,bench_read_latency_cycles,8
