@@ -11,16 +11,17 @@ derived in the specification (Screech-SWC specification), section Floorplan,
 and the ports and registers are specified in the interface document
 (Screech-SWC ports and registers).
 
-These notes describe release 1.2, commit ``5e379c8``: release 1.1 respun for
-lower power (the specification, section Release 1.2 (power recovery)). A clean
-clone of it gave SIGNOFF PASS at ``swc_slice`` and ``swc_top`` in run
-signoff-full-8 (``make signoff``, with the project's own checks), passed the
-release bars of both levels in run release-3 (``make release``), and its
-hand-off views were written and read back there (release 1.2 record). The
-figures in these notes come from signoff-full-8 unless another run is named.
-The figures of releases 1.0 and 1.1 are in their records.
+These notes describe release 1.3, commit ``b700032``: release 1.2 with the
+same RTL, closed more cleanly at the top and timed in test (the specification,
+section Release 1.3 (closure quality)). A clean clone of ``9b4abee``, whose
+build inputs are those of ``b700032``, gave SIGNOFF PASS at ``swc_slice`` and
+``swc_top`` in run signoff-full-10 (``make signoff``, with the project's own
+checks), and its hand-off views were written and read back on that build
+(release 1.3 record). The figures in these notes come from signoff-full-10
+unless another run is named. The figures of releases 1.0 to 1.2 are in their
+records.
 
-.. list-table:: Sign-off figures, signoff-full-8
+.. list-table:: Sign-off figures, signoff-full-10
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -29,36 +30,39 @@ The figures of releases 1.0 and 1.1 are in their records.
      - ``swc_top``
      - Flat
    * - Worst setup slack, both modes, three corners
-     - +0.272 ns
-     - +1.019 ns, slices as views
-     - +1.043 ns (slow, ``func``)
+     - +0.385 ns
+     - +0.260 ns, slices as views
+     - +0.833 ns (slow, ``func``)
    * - Worst hold slack
-     - +0.046 ns
-     - +0.027 ns
-     - +0.030 ns (fast)
+     - +0.047 ns
+     - +0.036 ns
+     - +0.052 ns (fast)
    * - Power on the workload run
-     - 18.75 mW (1.1: 25.06 mW)
-     - 102.71 mW, slices included (1.1: 127.96 mW)
+     - 18.77 mW (1.2: 18.75 mW)
+     - 102.28 mW, slices included (1.2: 102.71 mW)
      -
    * - DRC markers, LVS
      - 0, pass
-     - 0, pass, slices and SRAMs as black boxes
+     - 0, pass, slices and SRAMs as black boxes, the kit's extra rules
+       included
      -
 
-What changes for you from release 1.1 is the power and the views. The ports,
-pins, pin order, outlines, abstract shapes, clocks, modes, registers and
-function are those of release 1.1, and ``ID`` still reads 0x5357_4302. Every
-view of both levels is new, because the slice has new clock gates and both
-levels were built again from RTL (section Hand-off views). The slice's clock
-reaches its registers about 0.55 ns earlier, so the top's tree is balanced to
-the new latency and the slice views of release 1.1 must not be used with the
-top of release 1.2 (section Clocks).
+Nothing changes for you at the ports or registers: the ports, pins, pin order,
+outlines, abstract shapes, clocks, registers and function are those of release
+1.2, and ``ID`` still reads 0x5357_4302. What changes is the top's clock tree,
+its hold and repair cells, the timing of the test mode and therefore every
+view of the top. The slice's layout changes in its power recovery and its hold
+cells, so its views are new too, but its clock latency is within 0.03 ns of
+release 1.2's. The top's registers are now clocked at 3.04 to 3.33 ns at the
+slow corner, against 2.99 to 3.97 ns in release 1.2, and the ``shift`` mode
+now times ``scan_en`` and the capture paths (section Scan). Use the slice views
+and the top of one build (section Clocks).
 
 
 Hand-off views
 ==============
 
-``make handoff`` collects the views of release 1.2 in ``build/handoff/`` from
+``make handoff`` collects the views of release 1.3 in ``build/handoff/`` from
 the routed layouts of both levels and their constraints. Releases 1.0 and 1.1
 are handed off from builds of their own commits (``make rebuild-release``).
 ``make handoff-check`` reads each view once: LEF and Liberty into the OpenROAD
@@ -77,12 +81,15 @@ the sign-off command. The slow and fast SPEF scale the flow's extraction rules
 by 1.12 and 0.88 in capacitance, as the sign-off does, and leave resistance
 unscaled.
 
-From release 1.1 to 1.2 every view of both levels changes. Against release
-1.1 built again from RTL (commit ``36632bf``, the baseline of the release 1.2
-record), the slice's LEF differs only in the antenna figures of its pins, and
-the top's pins and outline in the final DEF are the same, so a floorplan built
-on release 1.1's abstracts stands. The Liberty views carry the new clock latency
-of each level, and the netlists, GDS and SPEF are those of the new layouts.
+From release 1.2 to 1.3 every view of both levels changes, because both
+layouts were built again. The pins, outlines and abstract shapes are those of
+release 1.2, so a floorplan built on its abstracts stands. The slice's Liberty
+views carry its clock latency of release 1.3, within 0.03 ns of release 1.2's,
+and the top's views its new tree. The ``shift`` SDC of both levels no longer
+holds ``scan_en`` and gives it its test-mode delays, and the top's ``shift``
+SDC also times it from ``hclk``. The netlists, GDS and SPEF are those of the
+new layouts. From release 1.1 to 1.2 every view changed as well (release 1.2
+record).
 
 .. list-table::
    :header-rows: 1
@@ -349,15 +356,13 @@ placed before the clock tree step and kept through the repairs, runs north
 beside the keep-out, east through the gap above it and north up the channel
 between slices 1 and 2. The tree builder starts the spine at the north end of
 that channel and clocks the top's registers, the staging macros and the four
-slice clock pins from it. A slice's ``vclk`` pin is the west end of its north
-edge, and each slice has its own tree from that pin with its skew bounded to
-0.2 ns. The top tree is balanced to the pin-to-register latency in the slices'
-timing views, so the slice pins are clocked about 1.6 ns before the top's
-registers (``make clock-tree-top`` on signoff-full-8). Use the slice views and
-the top of one build, because the top's tree was balanced to the latency in
-those views. In release 1.2 the slice's own tree is 0.55 ns shorter than in
-release 1.1, because 1,978 of its 2,513 flops now sit behind 45 clock gates, so
-the top's registers are clocked earlier too (release 1.2 record).
+slice clock pins from it, with its skew bounded to 0.10 ns. A slice's ``vclk``
+pin is the west end of its north edge, and each slice has its own tree from
+that pin with its skew bounded to 0.2 ns. The top tree is balanced to the
+pin-to-register latency in the slices' timing views, so the slice pins are
+clocked about 1.6 ns before the top's registers (``make clock-tree-top``). Use
+the slice views and the top of one build, because the top's tree was balanced
+to the latency in those views.
 
 .. list-table:: Clock figures, slow corner unless stated
    :header-rows: 1
@@ -367,34 +372,32 @@ the top's registers are clocked earlier too (release 1.2 record).
      - Value
      - Run
    * - Slice tree, skew and mean insertion delay at the flops
-     - 0.152 ns, 1.571 ns
-     - ``make clock-tree-slice`` on signoff-full-8
-   * - ``vclk`` trunk delay
-     - 1.04 ns
-     - top routing record of release 1.0, not measured again
+     - 0.148 ns, 1.544 ns
+     - ``make clock-tree-slice`` on signoff-full-10
+   * - Top ``vclk`` tree at the top's flops, skew and mean insertion delay
+     - 0.285 ns, 3.217 ns (1.2: 0.976 ns, 3.185 ns)
+     - ``make clock-tree-top`` on signoff-full-10
    * - ``vclk`` insertion delay at every register of both levels
-     - 2.971 to 3.969 ns, mean 3.110 ns
-     - ``make flat-timing`` in signoff-full-8
+     - 2.998 to 3.325 ns, mean 3.126 ns
+     - ``make flat-timing`` in signoff-full-10
    * - Mean insertion delay, top's registers and slices' registers
-     - 3.185 ns and 3.098 ns
+     - 3.217 ns and 3.112 ns
      - same
    * - ``vclk`` skew over every register of both levels
-     - 0.998 ns, 0.645 ns at fast
+     - 0.327 ns, 0.154 ns at fast (1.2: 0.998 ns)
      - same
-   * - ``hclk`` tree
-     - 9 buffers and 17 inverters, 18 ps of skew
-     - ``make clock-tree-top`` on signoff-full-8
+   * - ``hclk`` tree at the top's flops
+     - 28 buffers, 10 ps of skew, mean 0.569 ns
+     - ``make clock-tree-top`` on signoff-full-10
 
-The ``vclk`` skew over both levels comes from eleven top flops that sample the
-slices' buffer flags (``u_refill.free_seen``, ``u_refill.empty_seen`` and
-``u_distributor.req_slot``), which the tree clocks 3.93 to 3.97 ns after the
-pin. The other 1,629 top flops lie between 2.994 and 3.4 ns, and the slices'
-flops between 2.971 and 3.189 ns. Their branch of the tree passes through
-``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells at levels 4 to 6, as the tree
-builder sized it. Sign-off's clock checks pass with this skew.
+Release 1.2 clocked eleven top flops that sample the slices' buffer flags up
+to 0.78 ns late, through a branch that the tree builder, with no skew bound,
+built late on purpose. Release 1.3's bound removes that branch, and ``make
+clock-tree-top`` and ``make flat-timing`` fail above 0.30 ns at the top's flops
+and 0.40 ns over both levels.
 
 The flat figures leave out the SRAMs, whose clock pins are reached earlier,
-2.77 to 2.91 ns at the slow corner in signoff-full-8 (``make flat-timing``).
+2.86 to 3.07 ns at the slow corner (``make flat-timing``).
 
 
 Port budgets
@@ -449,11 +452,11 @@ in the specification, section Timing budgets.
 Since release 1.1 ``ahb_hreadyout`` returns to every slave as ``HREADY``
 through your fabric's multiplexor in the same cycle, so the block drives both
 response outputs straight from flops placed beside their pins on the west edge,
-and leaves you 8.0 ns of the 10 ns period. The hand-off check of release 1.2
+and leaves you 8.0 ns of the 10 ns period. The hand-off check of release 1.3
 measured, from the ``hclk`` pin with the hand-off SPEF, ``ahb_hreadyout`` at
-1.151 ns (slack +1.157 ns) and ``ahb_hresp`` at 1.147 ns (+1.161 ns) at the
-slow corner, 0.715 and 0.713 ns at typical, and 0.467 and 0.463 ns at fast. The
-shortest is 0.417 ns (``ahb_hresp``, fast). The release 1.2 record gives the
+1.154 ns (slack +1.135 ns) and ``ahb_hresp`` at 1.110 ns (+1.179 ns) at the
+slow corner, 0.722 and 0.698 ns at typical, and 0.475 and 0.458 ns at fast. The
+shortest is 0.412 ns (``ahb_hresp``, fast). The release 1.3 record gives the
 full table.
 
 The budgets count from the mean arrival of the clock at the registers of the
@@ -656,14 +659,26 @@ Scan
      - ``vclk`` 118.8 MHz, ``hclk`` 100 MHz
      - functional
    * - ``shift``
+     - 1 while shifting, 0 at each capture
      - 1
-     - 1
-     - both 25 MHz
+     - both 25 MHz, in phase while shifting; one clock at each capture
      - ``vrst_n`` and ``hrst_n`` held high
 
 In the ``shift`` mode the reset synchronizers and reset pipeline registers are
 bypassed at their outputs, the clock gates pass their clocks and the SRAMs are
 disabled. A chain has a lockup latch wherever it changes clock.
+
+From release 1.3 the ``shift`` mode no longer holds ``scan_en``, so the sign-off
+times the shift paths, the capture paths and the ``scan_en`` network at 25 MHz
+at both corners. ``scan_en`` is timed from ``vclk`` and from ``hclk`` with the
+tester's 20 ns outside the top, and each slice gives it 27.75 ns outside, the
+tester's 20 ns and 7.75 ns for the top's wire. Your test program must pulse one
+clock at each capture (Screech-SWC ports and registers, section Test mode),
+because the paths between the clocks are crossings that are not timed for
+hold. ``make lockup-timing`` reads the chains' steps between the clocks with
+both clocks in phase; the worst is +0.129 ns of hold, into the top's lockup
+latch, at the fast corner. The ``shift`` SDC of the hand-off carries these
+delays.
 
 .. list-table:: Chains
    :header-rows: 1

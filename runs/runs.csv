@@ -69,3 +69,17 @@ swc_slice,release-3,6_final,0.272,0.000,0.046,0,0,1231100,5e379c8,release_1_2.rs
 swc_top,release-3,6_final,1.019,0.000,0.027,0,0,8326200,5e379c8,release_1_2.rst
 swc_slice,release-4,6_final,0.272,0.000,0.046,0,0,1231100,a49717b,release_1_2.rst
 swc_top,release-4,6_final,1.019,0.000,0.027,0,0,8326200,a49717b,release_1_2.rst
+swc_top,top-trial-1,6_final,0.399,0.000,0.040,0,,,1416346,release_1_3.rst
+swc_top,top-trial-2,6_final,,,,0,,,,release_1_3.rst
+swc_top,top-trial-3,6_final,,,,0,,,1b9b381,release_1_3.rst
+swc_top,top-trial-4,6_final,,,,0,,,4b70a10,release_1_3.rst
+swc_slice,top-trial-5,6_final,0.147,0.000,0.018,0,,,,release_1_3.rst
+swc_top,top-trial-5,6_final,0.394,0.000,0.033,0,,,,release_1_3.rst
+swc_slice,top-trial-6,6_final,0.385,0.000,0.047,0,,,e221920,release_1_3.rst
+swc_top,top-trial-6,6_final,0.180,0.000,0.026,0,,,e221920,release_1_3.rst
+swc_top,top-trial-7,6_final,0.260,0.000,0.036,0,,,646e3c6,release_1_3.rst
+swc_slice,signoff-full-10,6_final,0.385,0.000,0.047,0,0,1231100,9b4abee,release_1_3.rst
+swc_top,record-top-13,6_final,0.260,0.000,0.036,0,,8326200,9b4abee,release_1_3.rst
+swc_slice,rebuild-1.2-a,6_final,0.272,0.000,0.046,0,0,1231100,5e379c8,release_1_3.rst
+swc_slice,rebuild-1.2,6_final,0.272,0.000,0.046,0,0,1231100,5e379c8,release_1_3.rst
+swc_top,rebuild-1.2,6_final,1.019,0.000,0.027,0,0,8326200,5e379c8,release_1_3.rst
