@@ -40,7 +40,15 @@ Verdicts
 
 The top's DRC ran the kit's extra rules as well, for the first time at the top: the sign-off
 command leaves them out only in a design of over 10,000 cells, and the top now has fewer, since
-most of its hold cells are gone. They took most of the run's time.
+most of its hold cells are gone. They run in six single-threaded parts and took most of the run's
+time. The main deck and parts 1 to 3 gave 0 markers. Part 5 gave 4 markers of M4.d (Metal4 area
+at least 0.144 um2), one in each slice at (125.3, 1403.9) um of the slice, a 0.2 x 0.52 um Metal4
+stub between a Via3 and a Via4 near the slice's north edge. The command checks the slices as black
+boxes: its checked GDS keeps their wires but drops their via cells, and in the merged GDS the
+stub and its via pads form one Metal4 shape of about 0.145 um2. Parts 0 and 4 were still running
+after 2.4 hours when this record was written, and so was a run of part 5 on the merged GDS (run
+m4d-1), so neither the top's verdict nor whether the markers are the command's own were settled.
+
 
 The project's own checks, which ``make signoff`` runs after both levels, gave these figures.
 signoff-full-10 had not reached its own checks when this record was written, so they ran on the working build of top-trial-7, whose flow inputs are signoff-full-10's, and the static drop is added from signoff-full-10's ``ir`` reports (slice) and logs (top).

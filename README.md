@@ -20,7 +20,7 @@ open items are in `tb/pending`, the open-item list that the sign-off command rea
 **Release 1.3 is commit `b700032`.** It is release 1.2 with the same RTL, closed more cleanly
 at the top and timed in test as well as in function (the plan, section Release 1.3 (closure
 quality)). No port, pin, pin order, register, clock, memory, outline or function changes, and
-`ID` still reads 0x5357_4302. A clean clone of `9b4abee`, with an empty build folder, ran `make signoff SIGNOFF_ARGS=--record` (run signoff-full-10). `swc_slice` gave SIGNOFF PASS (29 passed, the power goal met). At `swc_top` every check but `drc` passed, the power goal included, and `drc` had passed the kit's main deck and three of its five extra-rule parts with 0 markers; the other two extra parts, which the sign-off command runs at the top for the first time because the top now has fewer than 10,000 cells, were still running after 2.2 hours when this status was written, so the top's verdict and the own checks of that run are not in this landing. The own checks ran on the working build of top-trial-7, whose flow inputs are those of signoff-full-10, and passed. The commits from `9b4abee` to `b700032` change no input of
+`ID` still reads 0x5357_4302. A clean clone of `9b4abee`, with an empty build folder, ran `make signoff SIGNOFF_ARGS=--record` (run signoff-full-10). `swc_slice` gave SIGNOFF PASS (29 passed, the power goal met). At `swc_top` every check but `drc` passed, the power goal included, and `drc` had run the kit's main deck with 0 markers. The kit's extra rules, which the sign-off command runs at the top for the first time because the top now has fewer than 10,000 cells, run in six parts: three gave 0 markers, one gave 4 markers of rule M4.d (below), and two were still running after 2.4 hours when this status was written, so the top's verdict and the own checks of that run are not in this landing. The own checks ran on the working build of top-trial-7, whose flow inputs are those of signoff-full-10, and passed. The commits from `9b4abee` to `b700032` change no input of
 a build stage: documents, the recorded figures, the release label of the hand-off and the rebuild
 of release 1.2. `make release` (run release-5) passed the slice's release bars (SIGNOFF PASS, 30 passed); the top's was still in its DRC's extra rules at landing. `make handoff handoff-check` at `b700032` read back all 23 hand-off files
 of release 1.3 with a clean manifest (run handoff-13, on a copy of the working build of
@@ -88,6 +88,13 @@ and the rebuild of release 1.2 from its commit. `tb/pending` is empty.
 
 Open, and known limits:
 
+- The top's sign-off verdict in signoff-full-10 and release-5 was not reached before landing (see
+  Status). One part of the kit's extra DRC rules reported 4 markers of M4.d (Metal4 area at least
+  0.144 um2) at the top, one in each slice at the same place, 2.5 um inside its north edge: a
+  0.2 x 0.52 um Metal4 stub of a Via3 and Via4 stack. The sign-off command checks the slices as
+  black boxes and keeps their wires but not their via cells in the GDS that it checks; in the
+  merged GDS the via pads join the stub into a Metal4 shape of 0.145 um2. Whether the command
+  counts these markers, and a check of M4.d on the merged GDS, were not finished at landing.
 - At `--seed 2` the top's own bench catches 22 of 30 top mutants, below the bar of 26; the default
   draw, which a release uses, meets it. Its eight survivors over all modules lie in write-buffer
   entries 7 to 11, which traffic at the top's ports does not fill, and in two registers without
