@@ -35,4 +35,4 @@ ci-early: $(SLICE_FLOW)/results/3_place.def synth-top
 
 # Hold the placed slice and the flow settings to the floorplan and scan targets
 ci-checks: check-selftest check-placed-slice check-floorplan-slice scan-shift-selftest scan-shift-slice check-ir-selftest antenna-strict-selftest \
-	power-split-selftest worst-paths-selftest
+	power-split-selftest worst-paths-selftest metal-area-selftest
