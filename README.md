@@ -80,11 +80,13 @@ What release 1.3 changes from 1.2:
 
 ## What is closed and what is open
 
-Closed at release 1.3: the sign-off of both levels with the power goals, the project's own checks
-(scan shift, flat timing with its skew limit, the lockup latch report, the clock tree report with
-its skew limit, the hold padding report, the static drop split and the floorplan checks), the
-release bars of both levels, the hand-off views of release 1.3, the proof of the gated registers,
-and the rebuild of release 1.2 from its commit. `tb/pending` is empty.
+Closed at release 1.3: the slice's sign-off with its power goal and its release bars, every
+check of the top's sign-off but `drc` (the top's power goal included), the project's own checks
+on the working build of top-trial-7 (scan shift, flat timing with its skew limit, the lockup latch
+report, the clock tree report with its skew limit, the hold padding report, the Metal4 area check,
+the static drop split and the floorplan checks), the hand-off views of release 1.3, the proof of
+the gated registers, and the rebuild of release 1.2 from its commit. `tb/pending` holds one row,
+the M4.d item below.
 
 Open, and known limits:
 
@@ -92,9 +94,13 @@ Open, and known limits:
   Status). One part of the kit's extra DRC rules reported 4 markers of M4.d (Metal4 area at least
   0.144 um2) at the top, one in each slice at the same place, 2.5 um inside its north edge: a
   0.2 x 0.52 um Metal4 stub of a Via3 and Via4 stack. The sign-off command checks the slices as
-  black boxes and keeps their wires but not their via cells in the GDS that it checks; in the
-  merged GDS the via pads join the stub into a Metal4 shape of 0.145 um2. Whether the command
-  counts these markers, and a check of M4.d on the merged GDS, were not finished at landing.
+  black boxes, and the GDS that it checks keeps their wires but drops their via cells, so the stub
+  reads 0.104 um2 there; in the merged GDS the via pads join it into one shape of about
+  0.145 um2. The item stands in `tb/pending` with a reason that starts with 'tool:', and `make
+  metal-area-check`, which reads the merged GDS of both levels with their via cells, stands in for
+  it: 0 of 12,335 slice and 0 of 72,824 top Metal4 shapes lie under 0.144 um2, and on the
+  command's checked GDS it finds the same 4 stubs. With that row the top's verdict can at best be
+  SIGNOFF OPEN, and its release bars fail while the row stands.
 - At `--seed 2` the top's own bench catches 22 of 30 top mutants, below the bar of 26; the default
   draw, which a release uses, meets it. Its eight survivors over all modules lie in write-buffer
   entries 7 to 11, which traffic at the top's ports does not fill, and in two registers without
