@@ -46,8 +46,16 @@ at least 0.144 um2), one in each slice at (125.3, 1403.9) um of the slice, a 0.2
 stub between a Via3 and a Via4 near the slice's north edge. The command checks the slices as black
 boxes: its checked GDS keeps their wires but drops their via cells, and in the merged GDS the
 stub and its via pads form one Metal4 shape of about 0.145 um2. Parts 0 and 4 were still running
-after 2.4 hours when this record was written, and so was a run of part 5 on the merged GDS (run
-m4d-1), so neither the top's verdict nor whether the markers are the command's own were settled.
+after 2.4 hours when this record was written, so the top's verdict was not reached.
+
+The markers come from the way the command checks a black box. A short KLayout script that merges
+Metal4 through the hierarchy (``scripts/metal_area.py``) finds the same four stubs at 0.104 um2 in
+the command's checked GDS, and none under 0.144 um2 in the merged GDS of either level, via cells
+included (0 of 12,335 shapes at the slice, 0 of 72,824 at the top). The item stands in
+``tb/pending`` as ``swc_top:drc:rule/M4.d`` with a reason that starts with 'tool:', and ``make
+metal-area-check`` stands in for it in ``make signoff``. It was seen to fail on a layout with one
+0.2 x 0.52 um stub and on a missing file (``make metal-area-selftest``, also in CI). A run of part
+5 of the kit's deck on the merged top GDS (run m4d-1) had not finished at landing.
 
 
 The project's own checks, which ``make signoff`` runs after both levels, gave these figures.
