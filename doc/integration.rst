@@ -14,11 +14,14 @@ and the ports and registers are specified in the interface document
 These notes describe release 1.3, commit ``b700032``: release 1.2 with the
 same RTL, closed more cleanly at the top and timed in test (the specification,
 section Release 1.3 (closure quality)). A clean clone of ``9b4abee``, whose
-build inputs are those of ``b700032``, gave SIGNOFF PASS at ``swc_slice`` and
-``swc_top`` in run signoff-full-10 (``make signoff``, with the project's own
-checks), and its hand-off views were written and read back on that build
-(release 1.3 record). The figures in these notes come from signoff-full-10
-unless another run is named. The figures of releases 1.0 to 1.2 are in their
+build inputs are those of ``b700032``, ran ``make signoff`` (run
+signoff-full-10). ``swc_slice`` gave SIGNOFF PASS. At ``swc_top`` every check
+but DRC passed, and DRC was still in the kit's extra rules when these notes
+were written (release 1.3 record, section Verdicts). The hand-off views were
+written and read back at ``b700032`` (run handoff-13). The figures in these
+notes come from signoff-full-10 unless another run is named. The project's own
+reports ran on the build of top-trial-7, whose flow inputs and layout are
+those of signoff-full-10. The figures of releases 1.0 to 1.2 are in their
 records.
 
 .. list-table:: Sign-off figures, signoff-full-10
@@ -43,8 +46,9 @@ records.
      -
    * - DRC markers, LVS
      - 0, pass
-     - 0, pass, slices and SRAMs as black boxes, the kit's extra rules
-       included
+     - LVS pass; DRC's main deck 0 markers, its extra rules 4 markers of
+       M4.d that come from the black-box check (release 1.3 record), two
+       of their six parts unfinished at the hand-off
      -
 
 Nothing changes for you at the ports or registers: the ports, pins, pin order,
@@ -373,13 +377,13 @@ to the latency in those views.
      - Run
    * - Slice tree, skew and mean insertion delay at the flops
      - 0.148 ns, 1.544 ns
-     - ``make clock-tree-slice`` on signoff-full-10
+     - ``make clock-tree-slice`` on the build of top-trial-7
    * - Top ``vclk`` tree at the top's flops, skew and mean insertion delay
      - 0.285 ns, 3.217 ns (1.2: 0.976 ns, 3.185 ns)
-     - ``make clock-tree-top`` on signoff-full-10
+     - ``make clock-tree-top`` on the build of top-trial-7
    * - ``vclk`` insertion delay at every register of both levels
      - 2.998 to 3.325 ns, mean 3.126 ns
-     - ``make flat-timing`` in signoff-full-10
+     - ``make flat-timing`` on the build of top-trial-7
    * - Mean insertion delay, top's registers and slices' registers
      - 3.217 ns and 3.112 ns
      - same
@@ -388,7 +392,7 @@ to the latency in those views.
      - same
    * - ``hclk`` tree at the top's flops
      - 28 buffers, 10 ps of skew, mean 0.569 ns
-     - ``make clock-tree-top`` on signoff-full-10
+     - ``make clock-tree-top`` on the build of top-trial-7
 
 Release 1.2 clocked eleven top flops that sample the slices' buffer flags up
 to 0.78 ns late, through a branch that the tree builder, with no skew bound,
