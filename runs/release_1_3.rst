@@ -441,8 +441,8 @@ What was not run, and what stays open
   routed netlists with scan-free references (the ``[[inserted]]`` entries). Every timing check
   needs nothing held: ``func`` holds ``scan_en`` at 0 by the project's choice, and ``constrained``
   passes because the inserted enable takes more than one value across the modes.
-* The plan's first draft gave the slice "10 ns inside" for ``scan_en`` in ``shift``. The 27.75 ns
-  outside that it also names leaves 12.0 ns after the 0.25 ns uncertainty; the constraints use
-  27.75 ns.
+* The 27.75 ns outside that the slice gives ``scan_en`` in ``shift`` leaves 12.0 ns inside after
+  the 0.25 ns uncertainty. An earlier text of the plan spoke of 10 ns inside, which does not follow
+  from these figures; the constraints use 27.75 ns.
 * Not run: the static drop with real bumps, glitch power, the kit's density rules and ``make
   antenna-strict`` on this layout.

@@ -54,26 +54,26 @@ What release 1.3 changes from 1.2:
 | Read latency without refill contention | at most 8 `vclk` edges | 8 | bench `latency`, same |
 | Slice power on the workload run (`power_mw`) | at most 21.0 mW | 18.77 mW (1.2: 18.75) | `goals` of `swc_slice`, signoff-full-10 |
 | Top power with four slices (`power_mw`) | at most 111.0 mW | 102.28 mW (1.2: 102.71), the top's own 27.20 mW (1.2: 27.71) | `goals` of `swc_top`, signoff-full-10; `make power-split-top` |
-| `vclk` 118.8 MHz, setup at slow with 5% OCV, both modes | slack at least 0 | slice +0.385 ns; top +0.260 ns (slices as views); flat +0.833 ns | signoff-full-10, `make flat-timing` in it |
+| `vclk` 118.8 MHz, setup at slow with 5% OCV, both modes | slack at least 0 | slice +0.385 ns; top +0.260 ns (slices as views); flat +0.833 ns | signoff-full-10; `make flat-timing` on the build of top-trial-7 |
 | Hold at slow and fast, both modes | slack at least 0 | slice +0.047 ns; top +0.036 ns; flat +0.052 ns | same |
 | `hclk` 100 MHz | slack at least 0 | passed in the top's slack check | signoff-full-10 |
-| `scan_en` and capture at 25 MHz (`shift`), both corners | slack at least 0 | slice +0.385 / +0.047 ns, top +3.162 / +0.036 ns, flat +3.389 / +0.052 ns (setup at slow / hold at fast) | signoff-full-10, `make flat-timing` |
-| Chains' steps between the clocks, clocks in phase | slack at least 0 | worst hold +0.129 ns (into the lockup latch) | `make lockup-timing` in signoff-full-10 |
-| `vclk` skew at the top's flops, slow | at most 0.30 ns | 0.285 ns (1.2: 0.976) | `make clock-tree-top` in signoff-full-10 |
-| `vclk` skew over both levels, slow | at most 0.40 ns | 0.327 ns (1.2: 0.998) | `make flat-timing` in signoff-full-10 |
-| Hold slack of a padded path, fast, flow's mode, extracted | at most 0.20 ns | 0.196 ns at most, over 142 chains (1.2: 0.822 ns) | `make hold-padding-top` in signoff-full-10 |
+| `scan_en` and capture at 25 MHz (`shift`), both corners | slack at least 0 | slice +0.385 / +0.047 ns, top +3.162 / +0.036 ns, flat +3.389 / +0.052 ns (setup at slow / hold at fast) | signoff-full-10; `make flat-timing` on the build of top-trial-7 |
+| Chains' steps between the clocks, clocks in phase | slack at least 0 | worst hold +0.129 ns (into the lockup latch) | `make lockup-timing` on the build of top-trial-7 |
+| `vclk` skew at the top's flops, slow | at most 0.30 ns | 0.285 ns (1.2: 0.976) | `make clock-tree-top` on the build of top-trial-7 |
+| `vclk` skew over both levels, slow | at most 0.40 ns | 0.327 ns (1.2: 0.998) | `make flat-timing` on the build of top-trial-7 |
+| Hold slack of a padded path, fast, flow's mode, extracted | at most 0.20 ns | 0.196 ns at most, over 142 chains (1.2: 0.822 ns) | `make hold-padding-top` on the build of top-trial-7 |
 | Hold cells at the top | fewer than release 1.2's | 159, of which 76 inserted (1.2: 1,173 inserted and 39 resized) | same |
 | `ahb_hreadyout`, `ahb_hresp` | 8.0 ns outside, 1.7 ns inside | 1.154 and 1.110 ns from the `hclk` pin at slow; slack +1.135 and +1.179 ns | `make handoff-check` at `b700032` (handoff-13); `slack` of `swc_top` |
-| Static IR drop per rail | 2% slice, 1% top, 3% together | VDD 0.080% slice, 0.223% top, 0.303% together; VSS 0.075%, 0.186%, 0.261% (ideal supplies at the pins) | signoff-full-10, `make check-ir` |
-| DRC and LVS | no marker, every pin on its net | 0 markers and LVS pass at both levels; the kit's extra rules ran at the top too | signoff-full-10 and release-5 |
+| Static IR drop per rail | 2% slice, 1% top, 3% together | VDD 0.080% slice, 0.223% top, 0.303% together; VSS 0.075%, 0.186%, 0.261% (ideal supplies at the pins) | `ir` of signoff-full-10, added as `make check-ir` adds them |
+| DRC and LVS | no marker, every pin on its net | slice 0 markers and LVS pass; top LVS pass, main deck 0 markers, extra rules 4 M4.d markers from the black-box check (tool row) and two of six parts unfinished at landing | signoff-full-10 and release-5 |
 | Slice cells (estimate) | about 13,000 | 12,292 synthesized at `WB_ENTRIES` 12; the planned size is corrected to this figure | `size`, signoff-full-10 |
 | Top cells (estimate) | about 11,000 | 4,676 synthesized; units in the plan, section Sizing and throughput; no logic is added to reach the estimate | `size`, signoff-full-10 |
-| Die outline | 1.6:1 rectangle | 3649.92 x 2281.20 um, 1.6000:1 | `make check-floorplan-top` in signoff-full-10 |
-| Slice utilization at start of placement | 52% | 52.1% (die 875 x 1,407 um, frozen) | `make check-floorplan-slice` in signoff-full-10 |
-| Channels between slices | at most 30 um | 29.8 um | `make check-floorplan-top` in signoff-full-10 |
+| Die outline | 1.6:1 rectangle | 3649.92 x 2281.20 um, 1.6000:1 | `make check-floorplan-top` on the build of top-trial-7 |
+| Slice utilization at start of placement | 52% | 52.1% (die 875 x 1,407 um, frozen) | `make check-floorplan-slice` on the build of top-trial-7 |
+| Channels between slices | at most 30 um | 29.8 um | `make check-floorplan-top` on the build of top-trial-7 |
 | PLL keep-out empty | no cells, wires or grid | empty; placement and routing blockage on every layer; open in the top's abstract | same; `make handoff-check` |
 | SRAMs | no 512x64, at most 4 per slice | 4 x 256x64 per slice, 2 at top | same |
-| Scan | two chains per slice and two at top | 2 x 1,256/1,257 flops per slice; top 872 + 872, one lockup latch; a pattern shifts through all ten with 0 mismatches | `make scan-shift-slice scan-shift-top` in signoff-full-10 |
+| Scan | two chains per slice and two at top | 2 x 1,256/1,257 flops per slice; top 872 + 872, one lockup latch; a pattern shifts through all ten with 0 mismatches | `make scan-shift-slice scan-shift-top` on the build of top-trial-7 |
 | Mutants, own bench | 26 of 30 over all modules, 14 of 20 in control | slice 29 of 30 and 19 of 20; top 28 of 30 and 19 of 20; at `--seed 2` slice 29 and 20, top 22 and 18 | signoff-full-10; runs/mutants.rst |
 | Clock gating | full | slice 1,978 of 2,513 flops behind 45 gates; top 1,226 of 1,640 `vclk` flops and 78 of 104 `hclk` flops behind 12 gates | `make clock-tree-slice clock-tree-top` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | 22 views and a manifest, 23 of 23 read back, each level timed at every corner in both modes | `make handoff handoff-check` at `b700032` (handoff-13) |
@@ -114,9 +114,6 @@ Open, and known limits:
   the path as a whole.
 - The static drop is computed with ideal supplies at every top-layer pin, so it understates the
   drop that a real bump map gives. Glitch power and the kit's density rules were not run.
-- The plan's first draft of release 1.3 gave the slice 10 ns inside for `scan_en` in `shift`; the
-  27.75 ns outside that it names leaves 12.0 ns after the 0.25 ns uncertainty, and the constraints
-  use 27.75 ns.
 
 ## Tools you need
 
