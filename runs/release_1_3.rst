@@ -12,13 +12,18 @@ A clean clone of ``9b4abee``, with its build folder linked to an empty folder, r
 SIGNOFF_ARGS=--record`` on 4 threads (run signoff-full-10, started at 18:52 and still in the top's DRC at 21:30). The commits from ``9b4abee``
 to ``b700032`` change no input of any build stage or of the sign-off command's checks:
 documents, the design review, the recorded figures, the release label in the hand-off manifest
-and the rebuild of release 1.2. On copies of that build, checked out at the later commits:
+and the rebuild of release 1.2. Beside it:
 
 #. ``signoff run signoff/swc_top.toml --record`` of the checks that give the recorded figures
    (run record-top-13), which gave the top's figures before signoff-full-10 had finished its DRC.
    Its figures equal signoff-full-10's, and ``runs/signoff.csv`` holds them.
 #. ``make release`` (run release-5), the release bars of both levels. The slice passed (SIGNOFF PASS, 30 passed); the top's run was still in its DRC's extra rules when this record was written.
-#. ``make handoff handoff-check`` and ``make model``.
+#. ``make handoff handoff-check`` at ``b700032`` (run handoff-13), on a copy of the working build of
+   top-trial-7, whose flow inputs are signoff-full-10's: 23 of 23 files read back, the manifest
+   says release 1.3 and a clean tree. ``make model`` at ``9b4abee``: 21 of 21 checks passed.
+
+CI (``.ci/run`` with an empty HOME, on a clean clone) passed at ``b700032`` in 17 minutes and at
+``ffc2e42``, which adds the Metal4 area check's self-test, in 16 minutes.
 
 ``make rebuild-release RELEASE=1.2`` rebuilt release 1.2 from ``5e379c8`` in its own build folder,
 side by side with these (run rebuild-1.2). Its first attempt stopped at the slice's ``record``
