@@ -16,8 +16,9 @@ same RTL, closed more cleanly at the top and timed in test (the specification,
 section Release 1.3 (closure quality)). A clean clone of ``9b4abee``, whose
 build inputs are those of ``b700032``, ran ``make signoff`` (run
 signoff-full-10). ``swc_slice`` gave SIGNOFF PASS. At ``swc_top`` every check
-but DRC passed, and DRC was still in the kit's extra rules when these notes
-were written (release 1.3 record, section Verdicts). The hand-off views were
+but DRC passed, and DRC failed because the kit's extra rules had not finished
+within the command's time-out, so the top is not signed off (release 1.3
+record, section Verdicts). The hand-off views were
 written and read back at ``b700032`` (run handoff-13). The figures in these
 notes come from signoff-full-10 unless another run is named. The project's own
 reports ran on the build of top-trial-7, whose flow inputs and layout are
@@ -48,7 +49,7 @@ records.
      - 0, pass
      - LVS pass; DRC's main deck 0 markers, its extra rules 4 markers of
        M4.d that come from the black-box check (release 1.3 record), two
-       of their six parts unfinished at the hand-off
+       of their six parts timed out
      -
 
 Nothing changes for you at the ports or registers: the ports, pins, pin order,

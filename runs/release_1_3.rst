@@ -9,7 +9,7 @@ mode times ``scan_en`` and the captures. The benches gained two tests (runs/muta
 Release 1.3).
 
 A clean clone of ``9b4abee``, with its build folder linked to an empty folder, ran ``make signoff
-SIGNOFF_ARGS=--record`` on 4 threads (run signoff-full-10, started at 18:52 and still in the top's DRC at 21:30). The commits from ``9b4abee``
+SIGNOFF_ARGS=--record`` on 4 threads (run signoff-full-10, 3 hours 35 minutes). The commits from ``9b4abee``
 to ``b700032`` change no input of any build stage or of the sign-off command's checks:
 documents, the design review, the recorded figures, the release label in the hand-off manifest
 and the rebuild of release 1.2. Beside it:
@@ -17,7 +17,9 @@ and the rebuild of release 1.2. Beside it:
 #. ``signoff run signoff/swc_top.toml --record`` of the checks that give the recorded figures
    (run record-top-13), which gave the top's figures before signoff-full-10 had finished its DRC.
    Its figures equal signoff-full-10's, and ``runs/signoff.csv`` holds them.
-#. ``make release`` (run release-5), the release bars of both levels. The slice passed (SIGNOFF PASS, 30 passed); the top's run was still in its DRC's extra rules when this record was written.
+#. ``make release`` (run release-5), the release bars of both levels, on a copy of signoff-full-10's
+   build. The slice passed (SIGNOFF PASS, 30 passed). The top's run was still in its DRC's extra
+   rules at landing, and its bars fail while the M4.d row stands.
 #. ``make handoff handoff-check`` at ``b700032`` (run handoff-13), on a copy of the working build of
    top-trial-7, whose flow inputs are signoff-full-10's: 23 of 23 files read back, the manifest
    says release 1.3 and a clean tree. ``make model`` at ``9b4abee``: 21 of 21 checks passed.
@@ -40,7 +42,11 @@ Verdicts
 ``make signoff`` (signoff-full-10)::
 
     SIGNOFF PASS swc_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    swc_top: every check but drc passed, drc still running (main deck and extra parts 1 to 3: 0 markers)
+    ERROR drc          2 of 3 items passed, 11562 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+    SIGNOFF FAIL swc_top (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
+    signoff: swc_top exit status 1
+    signoff: a level or an own check did not pass or stay open
     signoff: every level and the project's own checks ran; read the verdicts above
 
 The top's DRC ran the kit's extra rules as well, for the first time at the top: the sign-off
@@ -50,8 +56,10 @@ time. The main deck and parts 1 to 3 gave 0 markers. Part 5 gave 4 markers of M4
 at least 0.144 um2), one in each slice at (125.3, 1403.9) um of the slice, a 0.2 x 0.52 um Metal4
 stub between a Via3 and a Via4 near the slice's north edge. The command checks the slices as black
 boxes: its checked GDS keeps their wires but drops their via cells, and in the merged GDS the
-stub and its via pads form one Metal4 shape of about 0.145 um2. Parts 0 and 4 were still running
-after 2.4 hours when this record was written, so the top's verdict was not reached.
+stub and its via pads form one Metal4 shape of about 0.145 um2. Parts 0 and 4 had not finished when the command's time-out of 180
+minutes ended the check, so ``drc`` failed and the top is not signed off. Every other check of
+the top passed, the power goal included. The top's ``patience`` is now 6 in its sign-off
+configuration, which no run has used yet.
 
 The markers come from the way the command checks a black box. A short KLayout script that merges
 Metal4 through the hierarchy (``scripts/metal_area.py``) finds the same four stubs at 0.104 um2 in
@@ -60,11 +68,12 @@ included (0 of 12,335 shapes at the slice, 0 of 72,824 at the top). The item sta
 ``tb/pending`` as ``swc_top:drc:rule/M4.d`` with a reason that starts with 'tool:', and ``make
 metal-area-check`` stands in for it in ``make signoff``. It was seen to fail on a layout with one
 0.2 x 0.52 um stub and on a missing file (``make metal-area-selftest``, also in CI). A run of part
-5 of the kit's deck on the merged top GDS (run m4d-1) had not finished at landing.
+5 of the kit's deck on the merged top GDS, run by hand with the command's copy of that part (run
+m4d-1, 37 minutes), gave 0 markers, M4.d included.
 
 
-The project's own checks, which ``make signoff`` runs after both levels, gave these figures.
-signoff-full-10 had not reached its own checks when this record was written, so they ran on the working build of top-trial-7, whose flow inputs are signoff-full-10's, and the static drop is added from signoff-full-10's ``ir`` reports (slice) and logs (top).
+Every own check of signoff-full-10 passed (each exit status 0). The same checks on the working
+build of top-trial-7, whose flow inputs are signoff-full-10's, gave the same figures:
 
 .. list-table::
    :header-rows: 1

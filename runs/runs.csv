@@ -83,3 +83,4 @@ swc_top,record-top-13,6_final,0.260,0.000,0.036,0,,8326200,9b4abee,release_1_3.r
 swc_slice,rebuild-1.2-a,6_final,0.272,0.000,0.046,0,0,1231100,5e379c8,release_1_3.rst
 swc_slice,rebuild-1.2,6_final,0.272,0.000,0.046,0,0,1231100,5e379c8,release_1_3.rst
 swc_top,rebuild-1.2,6_final,1.019,0.000,0.027,0,0,8326200,5e379c8,release_1_3.rst
+swc_top,signoff-full-10,6_final,0.260,0.000,0.036,0,,8326200,9b4abee,release_1_3.rst

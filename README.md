@@ -20,7 +20,7 @@ open items are in `tb/pending`, the open-item list that the sign-off command rea
 **Release 1.3 is commit `b700032`.** It is release 1.2 with the same RTL, closed more cleanly
 at the top and timed in test as well as in function (the plan, section Release 1.3 (closure
 quality)). No port, pin, pin order, register, clock, memory, outline or function changes, and
-`ID` still reads 0x5357_4302. A clean clone of `9b4abee`, with an empty build folder, ran `make signoff SIGNOFF_ARGS=--record` (run signoff-full-10). `swc_slice` gave SIGNOFF PASS (29 passed, the power goal met). At `swc_top` every check but `drc` passed, the power goal included, and `drc` had run the kit's main deck with 0 markers. The kit's extra rules, which the sign-off command runs at the top for the first time because the top now has fewer than 10,000 cells, run in six parts: three gave 0 markers, one gave 4 markers of rule M4.d (below), and two were still running after 2.4 hours when this status was written, so the top's verdict and the own checks of that run are not in this landing. The own checks ran on the working build of top-trial-7, whose flow inputs are those of signoff-full-10, and passed. The commits from `9b4abee` to `b700032` change no input of
+`ID` still reads 0x5357_4302. A clean clone of `9b4abee`, with an empty build folder, ran `make signoff SIGNOFF_ARGS=--record` (run signoff-full-10). `swc_slice` gave SIGNOFF PASS (29 passed, the power goal met). `swc_top` gave SIGNOFF FAIL on `drc` alone, with the other 29 checks passing, the power goal included: the kit's extra DRC rules, which the sign-off command runs at the top for the first time because the top now has fewer than 10,000 cells, run in six single-threaded parts, and two of them had not finished after 180 minutes, the time-out of the command's default patience at this level. Of the other parts, three gave 0 markers and one gave 4 markers of rule M4.d, which come from the command's black-box check (below). The main deck gave 0 markers. Every own check of that run passed. The top's `patience` is now 6, which no run has used yet, so the top is not signed off in this release. The commits from `9b4abee` to `b700032` change no input of
 a build stage: documents, the recorded figures, the release label of the hand-off and the rebuild
 of release 1.2. `make release` (run release-5) passed the slice's release bars (SIGNOFF PASS, 30 passed); the top's was still in its DRC's extra rules at landing. `make handoff handoff-check` at `b700032` read back all 23 hand-off files
 of release 1.3 with a clean manifest (run handoff-13, on a copy of the working build of
@@ -55,26 +55,26 @@ What release 1.3 changes from 1.2:
 | Read latency without refill contention | at most 8 `vclk` edges | 8 | bench `latency`, same |
 | Slice power on the workload run (`power_mw`) | at most 21.0 mW | 18.77 mW (1.2: 18.75) | `goals` of `swc_slice`, signoff-full-10 |
 | Top power with four slices (`power_mw`) | at most 111.0 mW | 102.28 mW (1.2: 102.71), the top's own 27.20 mW (1.2: 27.71) | `goals` of `swc_top`, signoff-full-10; `make power-split-top` |
-| `vclk` 118.8 MHz, setup at slow with 5% OCV, both modes | slack at least 0 | slice +0.385 ns; top +0.260 ns (slices as views); flat +0.833 ns | signoff-full-10; `make flat-timing` on the build of top-trial-7 |
+| `vclk` 118.8 MHz, setup at slow with 5% OCV, both modes | slack at least 0 | slice +0.385 ns; top +0.260 ns (slices as views); flat +0.833 ns | signoff-full-10; `make flat-timing` in signoff-full-10 |
 | Hold at slow and fast, both modes | slack at least 0 | slice +0.047 ns; top +0.036 ns; flat +0.052 ns | same |
 | `hclk` 100 MHz | slack at least 0 | passed in the top's slack check | signoff-full-10 |
-| `scan_en` and capture at 25 MHz (`shift`), both corners | slack at least 0 | slice +0.385 / +0.047 ns, top +3.162 / +0.036 ns, flat +3.389 / +0.052 ns (setup at slow / hold at fast) | signoff-full-10; `make flat-timing` on the build of top-trial-7 |
-| Chains' steps between the clocks, clocks in phase | slack at least 0 | worst hold +0.129 ns (into the lockup latch) | `make lockup-timing` on the build of top-trial-7 |
-| `vclk` skew at the top's flops, slow | at most 0.30 ns | 0.285 ns (1.2: 0.976) | `make clock-tree-top` on the build of top-trial-7 |
-| `vclk` skew over both levels, slow | at most 0.40 ns | 0.327 ns (1.2: 0.998) | `make flat-timing` on the build of top-trial-7 |
-| Hold slack of a padded path, fast, flow's mode, extracted | at most 0.20 ns | 0.196 ns at most, over 142 chains (1.2: 0.822 ns) | `make hold-padding-top` on the build of top-trial-7 |
+| `scan_en` and capture at 25 MHz (`shift`), both corners | slack at least 0 | slice +0.385 / +0.047 ns, top +3.162 / +0.036 ns, flat +3.389 / +0.052 ns (setup at slow / hold at fast) | signoff-full-10; `make flat-timing` in signoff-full-10 |
+| Chains' steps between the clocks, clocks in phase | slack at least 0 | worst hold +0.129 ns (into the lockup latch) | `make lockup-timing` in signoff-full-10 |
+| `vclk` skew at the top's flops, slow | at most 0.30 ns | 0.285 ns (1.2: 0.976) | `make clock-tree-top` in signoff-full-10 |
+| `vclk` skew over both levels, slow | at most 0.40 ns | 0.327 ns (1.2: 0.998) | `make flat-timing` in signoff-full-10 |
+| Hold slack of a padded path, fast, flow's mode, extracted | at most 0.20 ns | 0.196 ns at most, over 142 chains (1.2: 0.822 ns) | `make hold-padding-top` in signoff-full-10 |
 | Hold cells at the top | fewer than release 1.2's | 159, of which 76 inserted (1.2: 1,173 inserted and 39 resized) | same |
 | `ahb_hreadyout`, `ahb_hresp` | 8.0 ns outside, 1.7 ns inside | 1.154 and 1.110 ns from the `hclk` pin at slow; slack +1.135 and +1.179 ns | `make handoff-check` at `b700032` (handoff-13); `slack` of `swc_top` |
-| Static IR drop per rail | 2% slice, 1% top, 3% together | VDD 0.080% slice, 0.223% top, 0.303% together; VSS 0.075%, 0.186%, 0.261% (ideal supplies at the pins) | `ir` of signoff-full-10, added as `make check-ir` adds them |
-| DRC and LVS | no marker, every pin on its net | slice 0 markers and LVS pass; top LVS pass, main deck 0 markers, extra rules 4 M4.d markers from the black-box check (tool row) and two of six parts unfinished at landing | signoff-full-10 and release-5 |
+| Static IR drop per rail | 2% slice, 1% top, 3% together | VDD 0.080% slice, 0.223% top, 0.303% together; VSS 0.075%, 0.186%, 0.261% (ideal supplies at the pins) | signoff-full-10, `make check-ir` |
+| DRC and LVS | no marker, every pin on its net | slice 0 markers and LVS pass; top LVS pass, main deck 0 markers, extra rules 4 M4.d markers from the black-box check (tool row) and two of six parts timed out after 180 minutes | signoff-full-10 and release-5 |
 | Slice cells (estimate) | about 13,000 | 12,292 synthesized at `WB_ENTRIES` 12; the planned size is corrected to this figure | `size`, signoff-full-10 |
 | Top cells (estimate) | about 11,000 | 4,676 synthesized; units in the plan, section Sizing and throughput; no logic is added to reach the estimate | `size`, signoff-full-10 |
-| Die outline | 1.6:1 rectangle | 3649.92 x 2281.20 um, 1.6000:1 | `make check-floorplan-top` on the build of top-trial-7 |
-| Slice utilization at start of placement | 52% | 52.1% (die 875 x 1,407 um, frozen) | `make check-floorplan-slice` on the build of top-trial-7 |
-| Channels between slices | at most 30 um | 29.8 um | `make check-floorplan-top` on the build of top-trial-7 |
+| Die outline | 1.6:1 rectangle | 3649.92 x 2281.20 um, 1.6000:1 | `make check-floorplan-top` in signoff-full-10 |
+| Slice utilization at start of placement | 52% | 52.1% (die 875 x 1,407 um, frozen) | `make check-floorplan-slice` in signoff-full-10 |
+| Channels between slices | at most 30 um | 29.8 um | `make check-floorplan-top` in signoff-full-10 |
 | PLL keep-out empty | no cells, wires or grid | empty; placement and routing blockage on every layer; open in the top's abstract | same; `make handoff-check` |
 | SRAMs | no 512x64, at most 4 per slice | 4 x 256x64 per slice, 2 at top | same |
-| Scan | two chains per slice and two at top | 2 x 1,256/1,257 flops per slice; top 872 + 872, one lockup latch; a pattern shifts through all ten with 0 mismatches | `make scan-shift-slice scan-shift-top` on the build of top-trial-7 |
+| Scan | two chains per slice and two at top | 2 x 1,256/1,257 flops per slice; top 872 + 872, one lockup latch; a pattern shifts through all ten with 0 mismatches | `make scan-shift-slice scan-shift-top` in signoff-full-10 |
 | Mutants, own bench | 26 of 30 over all modules, 14 of 20 in control | slice 29 of 30 and 19 of 20; top 28 of 30 and 19 of 20; at `--seed 2` slice 29 and 20, top 22 and 18 | signoff-full-10; runs/mutants.rst |
 | Clock gating | full | slice 1,978 of 2,513 flops behind 45 gates; top 1,226 of 1,640 `vclk` flops and 78 of 104 `hclk` flops behind 12 gates | `make clock-tree-slice clock-tree-top` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | 22 views and a manifest, 23 of 23 read back, each level timed at every corner in both modes | `make handoff handoff-check` at `b700032` (handoff-13) |
@@ -83,16 +83,16 @@ What release 1.3 changes from 1.2:
 
 Closed at release 1.3: the slice's sign-off with its power goal and its release bars, every
 check of the top's sign-off but `drc` (the top's power goal included), the project's own checks
-on the working build of top-trial-7 (scan shift, flat timing with its skew limit, the lockup latch
-report, the clock tree report with its skew limit, the hold padding report, the Metal4 area check,
-the static drop split and the floorplan checks), the hand-off views of release 1.3, the proof of
-the gated registers, and the rebuild of release 1.2 from its commit. `tb/pending` holds one row,
-the M4.d item below.
+in signoff-full-10 (scan shift, flat timing with its skew limit, the lockup latch report, the
+clock tree report with its skew limit, the hold padding report, the static drop split and the
+floorplan checks) and the Metal4 area check on the same layout, the hand-off views of release
+1.3, the proof of the gated registers, and the rebuild of release 1.2 from its commit.
+`tb/pending` holds one row, the M4.d item below.
 
 Open, and known limits:
 
-- The top's sign-off verdict in signoff-full-10 and release-5 was not reached before landing (see
-  Status). One part of the kit's extra DRC rules reported 4 markers of M4.d (Metal4 area at least
+- The top is not signed off: its `drc` timed out in the kit's extra rules (see Status), and
+  release-5's top run, in the same rules, had not finished at landing. One part of the kit's extra DRC rules reported 4 markers of M4.d (Metal4 area at least
   0.144 um2) at the top, one in each slice at the same place, 2.5 um inside its north edge: a
   0.2 x 0.52 um Metal4 stub of a Via3 and Via4 stack. The sign-off command checks the slices as
   black boxes, and the GDS that it checks keeps their wires but drops their via cells, so the stub
@@ -100,7 +100,8 @@ Open, and known limits:
   0.145 um2. The item stands in `tb/pending` with a reason that starts with 'tool:', and `make
   metal-area-check`, which reads the merged GDS of both levels with their via cells, stands in for
   it: 0 of 12,335 slice and 0 of 72,824 top Metal4 shapes lie under 0.144 um2, and on the
-  command's checked GDS it finds the same 4 stubs. With that row the top's verdict can at best be
+  command's checked GDS it finds the same 4 stubs. The kit's part with M4.d, run by hand on the
+  merged top GDS, gave 0 markers (run m4d-1). With that row the top's verdict can at best be
   SIGNOFF OPEN, and its release bars fail while the row stands.
 - At `--seed 2` the top's own bench catches 22 of 30 top mutants, below the bar of 26; the default
   draw, which a release uses, meets it. Its eight survivors over all modules lie in write-buffer
