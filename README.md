@@ -27,8 +27,8 @@ of release 1.3 with a clean manifest (run handoff-13, on a copy of the working b
 top-trial-7, whose flow inputs are those of signoff-full-10), and `make model` at `9b4abee` passed its 21
 protocol checks. `make rebuild-release RELEASE=1.2` rebuilt release 1.2 from `5e379c8` and gave
 SIGNOFF PASS at both levels with release 1.2's figures (run rebuild-1.2). CI (`.ci/run` with an empty HOME on a clean clone)
-passed at `b700032` in 17 minutes and at `ffc2e42`, which adds the Metal4 area check, in 16
-minutes; the commits after `ffc2e42` change documents only. The record is `runs/release_1_3.rst`, and the figures below come from
+passed at `b700032` in 17 minutes, at `ffc2e42`, which adds the Metal4 area check, in 16
+minutes, and at `c0ad86a`, which raises the top's sign-off patience, in 15 minutes. The record is `runs/release_1_3.rst`, and the figures below come from
 signoff-full-10 unless another run is named.
 
 What release 1.3 changes from 1.2:
