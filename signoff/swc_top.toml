@@ -1,9 +1,6 @@
 # Screech-SWC top-level sign-off
 include = "signoff/swc_top.limits.toml"
 design = "designs/swc_top.json"
-# The kit's extra DRC rules run at the top since it has fewer than 10,000 cells, in single-threaded
-# parts of which two had not finished after the 180 minutes that the default patience gives.
-patience = 6
 
 [files]
 synth = "build/swc_top/synth/synth.v"

@@ -59,4 +59,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_detail_route.tcl
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Fill cells, widest first. The top's core is mostly empty rows around the slices, and the kit's
+# extra DRC rules, which run at the top since it has fewer than 10,000 cells, read it flat on one
+# core a part: with the two narrow fillers alone (693,261 of 0.96 um, 5.5 million contacts) two
+# parts had not finished after 180 minutes; with the 8 and 4 site fillers first the whole DRC took
+# 29 minutes. Fillers have no leakage in the kit's Liberty. No decap cells
+# (they break M1.b).
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
