@@ -461,7 +461,8 @@ results of these rows go into the release 1.3 record.
        recovery keeps the ``scan_en`` tree at both levels as it keeps the
        reset trees.
      - ``slack`` in ``shift`` at both levels; ``make flat-timing`` in
-       ``shift``
+       ``shift``; the top's 7.75 ns share by ``make scan-en-share`` and
+       ``make scan-en-share-selftest``
    * - C2
      - Between ``vclk`` and ``hclk`` the ``shift`` mode kept only the 38 ns
        bound and no hold check. Once capture paths are timed, a capture that

@@ -11,21 +11,22 @@ derived in the specification (Screech-SWC specification), section Floorplan,
 and the ports and registers are specified in the interface document
 (Screech-SWC ports and registers).
 
-These notes describe release 1.3, commit ``b700032``: release 1.2 with the
-same RTL, closed more cleanly at the top and timed in test (the specification,
-section Release 1.3 (closure quality)). A clean clone of ``9b4abee``, whose
-build inputs are those of ``b700032``, ran ``make signoff`` (run
-signoff-full-10). ``swc_slice`` gave SIGNOFF PASS. At ``swc_top`` every check
-but DRC passed, and DRC failed because the kit's extra rules had not finished
-within the command's time-out, so the top is not signed off (release 1.3
-record, section Verdicts). The hand-off views were
-written and read back at ``b700032`` (run handoff-13). The figures in these
-notes come from signoff-full-10 unless another run is named. The project's own
-reports ran on the build of top-trial-7, whose flow inputs and layout are
-those of signoff-full-10. The figures of releases 1.0 to 1.2 are in their
-records.
+These notes describe release 1.3, commit ``f202467``: release 1.2 with
+the same RTL, closed more cleanly at the top and timed in test (the
+specification, section Release 1.3 (closure quality)). A clean clone of
+``f9a7ab9``, whose build inputs are those of the release, ran ``make signoff``
+(run signoff-full-11), and a clean clone of ``f202467`` ran it again (run
+signoff-full-12): SIGNOFF PASS at ``swc_slice`` and at ``swc_top`` in both,
+every own check passing, the same figures (release 1.3 record, section
+Verdicts). ``make release`` passed the release bars of both levels (run
+release-6). The hand-off views
+were written and read back on that build (run handoff-14). The figures in these
+notes come from signoff-full-11 unless another run is named; the first clean
+run of the release, signoff-full-10, gave the same figures on the same wiring
+and timed out in the top's DRC before the top's fillers changed. The figures of
+releases 1.0 to 1.2 are in their records.
 
-.. list-table:: Sign-off figures, signoff-full-10
+.. list-table:: Sign-off figures, signoff-full-11
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -47,9 +48,7 @@ records.
      -
    * - DRC markers, LVS
      - 0, pass
-     - LVS pass; DRC's main deck 0 markers, its extra rules 4 markers of
-       M4.d that come from the black-box check (release 1.3 record), two
-       of their six parts timed out
+     - 0, the kit's extra rules included; LVS pass
      -
 
 Nothing changes for you at the ports or registers: the ports, pins, pin order,
@@ -60,8 +59,11 @@ view of the top. The slice's layout changes in its power recovery and its hold
 cells, so its views are new too, but its clock latency is within 0.03 ns of
 release 1.2's. The top's registers are now clocked at 3.04 to 3.33 ns at the
 slow corner, against 2.99 to 3.97 ns in release 1.2, and the ``shift`` mode
-now times ``scan_en`` and the capture paths (section Scan). Use the slice views
-and the top of one build (section Clocks).
+now times ``scan_en`` and the capture paths (section Scan). The top is filled
+with the kit's ``sg13g2_fill_8``, ``fill_4``, ``fill_2`` and ``fill_1``, widest
+first, so its GDS and DEF hold about 180,000 filler cells instead of about
+696,000; no other shape moves. Use the slice views and the top of one build
+(section Clocks).
 
 
 Hand-off views
@@ -682,8 +684,10 @@ clock at each capture (Screech-SWC ports and registers, section Test mode),
 because the paths between the clocks are crossings that are not timed for
 hold. ``make lockup-timing`` reads the chains' steps between the clocks with
 both clocks in phase; the worst is +0.129 ns of hold, into the top's lockup
-latch, at the fast corner. The ``shift`` SDC of the hand-off carries these
-delays.
+latch, at the fast corner. The top's wire uses 7.490 ns of its 7.75 ns at the
+slow corner, to ``u_slice0`` (``make scan-en-share``, run scan-en-1), so
+0.260 ns of that share is spare. The ``shift`` SDC of the hand-off carries
+these delays.
 
 .. list-table:: Chains
    :header-rows: 1

@@ -1,79 +1,118 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit ``b700032``: release 1.2 with the same RTL, closed more cleanly at the top
-and timed in test (the plan, section Release 1.3 (closure quality)). The top's clock tree has a
-skew bound, the flow's estimates follow extraction from global route on, hold is repaired only
-where it misses and trimmed after routing, power recovery runs at both levels, and the ``shift``
-mode times ``scan_en`` and the captures. The benches gained two tests (runs/mutants.rst, section
-Release 1.3).
+Release 1.3 is commit ``f202467``: release 1.2 with the same RTL, closed more cleanly at
+the top and timed in test (the plan, section Release 1.3 (closure quality)). The top's clock tree
+has a skew bound, the flow's estimates follow extraction from global route on, hold is repaired
+only where it misses and trimmed after routing, power recovery runs at both levels, the ``shift``
+mode times ``scan_en`` and the captures, and the top is filled with the widest filler cells first.
+The benches gained two tests (runs/mutants.rst, section Release 1.3).
 
-A clean clone of ``9b4abee``, with its build folder linked to an empty folder, ran ``make signoff
-SIGNOFF_ARGS=--record`` on 4 threads (run signoff-full-10, 3 hours 35 minutes). The commits from ``9b4abee``
-to ``b700032`` change no input of any build stage or of the sign-off command's checks:
-documents, the design review, the recorded figures, the release label in the hand-off manifest
-and the rebuild of release 1.2. Beside it:
+A clean clone of ``f9a7ab9``, with its build folder linked to an empty folder, ran ``make signoff
+SIGNOFF_ARGS=--record`` on 4 threads (run signoff-full-11, 46 minutes). It gave SIGNOFF PASS at
+both levels, every own check passing, and recorded figures equal to ``runs/signoff.csv``. Beside
+it and after it:
 
-#. ``signoff run signoff/swc_top.toml --record`` of the checks that give the recorded figures
-   (run record-top-13), which gave the top's figures before signoff-full-10 had finished its DRC.
-   Its figures equal signoff-full-10's, and ``runs/signoff.csv`` holds them.
-#. ``make release`` (run release-5), the release bars of both levels, on a copy of signoff-full-10's
-   build. The slice passed (SIGNOFF PASS, 30 passed). The top's run was still in its DRC's extra
-   rules at landing, and its bars fail while the M4.d row stands.
-#. ``make handoff handoff-check`` at ``b700032`` (run handoff-13), on a copy of the working build of
-   top-trial-7, whose flow inputs are signoff-full-10's: 23 of 23 files read back, the manifest
-   says release 1.3 and a clean tree. ``make model`` at ``9b4abee``: 21 of 21 checks passed.
+#. ``make release`` on signoff-full-11's build (run release-6, 51 minutes): SIGNOFF PASS at
+   ``swc_slice`` (30 passed) and ``swc_top`` (31 passed), the release bars of both levels.
+#. ``make handoff handoff-check`` on signoff-full-11's build (run handoff-14): 23 of 23 files read
+   back, 12 timing sessions, the manifest says release 1.3; ``ahb_hreadyout`` 1.154 ns and
+   ``ahb_hresp`` 1.110 ns from the ``hclk`` pin at slow.
+#. ``make scan-en-share`` and its self-test, the own check that ``f202467`` adds to ``make
+   signoff``, on a build whose top layout is signoff-full-11's (run scan-en-1): 7.490 ns.
+#. ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of ``f202467``, the release commit,
+   with the new check in it (run signoff-full-12, 50 minutes beside release-6): SIGNOFF PASS at
+   both levels, every own check passing, the same figures as signoff-full-11 and the recorded
+   figures unchanged; then ``make scan-en-share-selftest`` on its build, which failed on each bad
+   input with its finding.
+#. ``make antenna-strict`` on signoff-full-10's layout (run antenna-13), whose wires equal
+   signoff-full-11's: only the top's filler cells differ.
 
-CI (``.ci/run`` with an empty HOME, on a clean clone) passed at ``b700032`` in 17 minutes and at
-``ffc2e42``, which adds the Metal4 area check's self-test, in 16 minutes.
+``make rebuild-release RELEASE=1.2`` rebuilt release 1.2 from ``5e379c8`` in its own build folder
+(run rebuild-1.2). Its first attempt (rebuild-1.2-a) stopped at the slice's ``record`` check,
+because the figures of release 1.2 were recorded in ``81d8ec4``, after the release commit, and the
+release commit's own file held release 1.1's. The rebuild now takes ``runs/signoff.csv`` from
+``81d8ec4``. The second attempt gave SIGNOFF PASS at ``swc_slice`` (29 passed) and ``swc_top`` (30
+passed), every own check passed, and its figures equal release 1.2's: slice 18.752 mW, setup
++0.272 ns, hold +0.046 ns; flat slow ``func`` +1.043 / +0.085 ns; static drop 0.300% and 0.281%.
+``make model`` at ``9b4abee``: 21 of 21 checks passed. Neither depends on the filler change.
 
-``make rebuild-release RELEASE=1.2`` rebuilt release 1.2 from ``5e379c8`` in its own build folder,
-side by side with these (run rebuild-1.2). Its first attempt stopped at the slice's ``record``
-check, because the figures of release 1.2 were recorded in ``81d8ec4``, after the release commit,
-and the release commit's own file held release 1.1's. The rebuild now takes ``runs/signoff.csv``
-from ``81d8ec4``. The second attempt gave SIGNOFF PASS at ``swc_slice`` (29 passed) and
-``swc_top`` (30 passed), every own check passed, and its figures equal release 1.2's: slice
-18.752 mW, setup +0.272 ns, hold +0.046 ns; flat slow ``func`` +1.043 / +0.085 ns; static drop
-0.300% and 0.281%.
+CI (``.ci/run`` with an empty HOME, on a clean clone) passed at ``b700032`` in 17 minutes, at
+``ffc2e42`` in 16, at ``c0ad86a`` in 15, and at ``f202467``, the release commit, in 15 (882 s).
+
+The commits after ``f202467`` change documents and the list of releases that ``make
+rebuild-release`` knows. The first clean run of this release,
+signoff-full-10 at ``9b4abee``, failed at the top's DRC on a time-out (section The top's DRC); its
+other figures equal signoff-full-11's, and the tables below keep its run name where they were
+first read there.
 
 Verdicts
 --------
 
-``make signoff`` (signoff-full-10)::
+``make signoff`` (signoff-full-11; signoff-full-12 printed the same, with ``scan-en-share`` among
+the own checks)::
 
     SIGNOFF PASS swc_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    ERROR drc          2 of 3 items passed, 11562 s
-            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
-    SIGNOFF FAIL swc_top (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
-    signoff: swc_top exit status 1
-    signoff: a level or an own check did not pass or stay open
+    PASS  drc          3 of 3 items passed, 2106 s
+            note: decks.extra_rules = false holds only over 10,000 cells, and this design has 9,037: the extra rules were run
+    SIGNOFF PASS swc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
     signoff: every level and the project's own checks ran; read the verdicts above
 
-The top's DRC ran the kit's extra rules as well, for the first time at the top: the sign-off
-command leaves them out only in a design of over 10,000 cells, and the top now has fewer, since
-most of its hold cells are gone. They run in six single-threaded parts and took most of the run's
-time. The main deck and parts 1 to 3 gave 0 markers. Part 5 gave 4 markers of M4.d (Metal4 area
-at least 0.144 um2), one in each slice at (125.3, 1403.9) um of the slice, a 0.2 x 0.52 um Metal4
-stub between a Via3 and a Via4 near the slice's north edge. The command checks the slices as black
-boxes: its checked GDS keeps their wires but drops their via cells, and in the merged GDS the
-stub and its via pads form one Metal4 shape of about 0.145 um2. Parts 0 and 4 had not finished when the command's time-out of 180
-minutes ended the check, so ``drc`` failed and the top is not signed off. Every other check of
-the top passed, the power goal included. The top's ``patience`` is now 6 in its sign-off
-configuration, which no run has used yet.
+``swc_slice``: power 18.77 mW, setup +0.385 ns, hold +0.047 ns. ``swc_top``: power 102.28 mW with
+the four slices, setup +0.260 ns, hold +0.036 ns; in ``shift`` +3.162 / +0.036 ns; 9,031 placed
+cells; the command's ``clock_skew_ns`` 0.313 ns. These equal signoff-full-10's.
 
-The markers come from the way the command checks a black box. A short KLayout script that merges
-Metal4 through the hierarchy (``scripts/metal_area.py``) finds the same four stubs at 0.104 um2 in
-the command's checked GDS, and none under 0.144 um2 in the merged GDS of either level, via cells
-included (0 of 12,335 shapes at the slice, 0 of 72,824 at the top). The item stands in
-``tb/pending`` as ``swc_top:drc:rule/M4.d`` with a reason that starts with 'tool:', and ``make
-metal-area-check`` stands in for it in ``make signoff``. It was seen to fail on a layout with one
-0.2 x 0.52 um stub and on a missing file (``make metal-area-selftest``, also in CI). A run of part
-5 of the kit's deck on the merged top GDS, run by hand with the command's copy of that part (run
-m4d-1, 37 minutes), gave 0 markers, M4.d included.
+The top's DRC
+-------------
 
+signoff-full-10 (a clean clone of ``9b4abee``, 3 hours 35 minutes) gave SIGNOFF PASS at the slice
+and SIGNOFF FAIL at the top on ``drc`` alone, with 29 checks passing::
 
-Every own check of signoff-full-10 passed (each exit status 0). The same checks on the working
-build of top-trial-7, whose flow inputs are signoff-full-10's, gave the same figures:
+    ERROR drc          2 of 3 items passed, 11562 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+The sign-off command runs the kit's extra DRC rules at a design of fewer than 10,000 cells, and
+the top fell to 9,037 as its hold cells went, so they ran at the top for the first time. They run
+flat, in six parts of one thread each. The main deck and parts 1, 2, 3 and 5 finished within 35
+minutes; parts 0 and 4 had not finished after 180.
+
+Cause. The command's checked GDS holds the top's own cells flat, and 696,185 of its 705,222
+instances were filler cells: 693,261 ``sg13g2_fill_2`` and 2,924 ``sg13g2_fill_1``, about 2.5 mm2
+of empty rows around the slices, since the die is set by the four slices and its 1.6:1 outline.
+Each filler draws Activ ties, a GatPoly shape and contacts (8 in a ``fill_2``, 16 in a
+``fill_8``), so the flat layers held about 5.5 million contacts. Copies of parts 0 and 4 run by
+hand on that checked GDS with KLayout's verbose log (outside the repository) spent over 45 minutes
+on one operation each, and were stopped there: part 0 in rule Act.c (GatPoly enclosure by Activ),
+part 4 in the latch-up rules LU.c and LU.c1, which grow the ties' contacts by up to 6 um inside
+Activ. Both work on the layers that the fillers draw.
+
+Fix. The top's flow fills with ``sg13g2_fill_8``, ``fill_4``, ``fill_2`` and ``fill_1``, widest
+first (``f59d0e6``), in place of the two narrow ones. The top then has 179,804 fillers (171,077 of
+8 sites), and nothing else changes: its DEF apart from the filler components, and its netlist apart
+from the fillers, are byte for byte those of signoff-full-10. The fillers have no leakage in the
+kit's Liberty. A run of the DRC alone on that layout (``signoff run signoff/swc_top.toml --only drc
+--out DIR``, run drc-fill8) passed in 29 minutes, parts 0 and 4 in 17 and 24; in signoff-full-11 the
+check took 35 minutes beside the others, and the whole ``make signoff`` 46. The top's
+``patience``, raised to 6 before any run had used it, is back at its default.
+
+M4.d. Part 5 gives 4 markers of M4.d (Metal4 area at least 0.144 um2) in the command's checked GDS,
+one in each slice at (125.3, 1403.9) um of the slice, a 0.2 x 0.52 um Metal4 stub between a Via3
+and a Via4: the checked GDS keeps a black-box slice's wires but not its via cells. The first record
+of this release took them for a failure of the top and listed ``swc_top:drc:rule/M4.d`` in
+``tb/pending`` with a 'tool:' reason, before any run had judged them. drc-fill8 showed that the
+command counts no marker inside the black-box slices (``drc_violations`` 0, the markers still in
+its part 5 report) and noted that nothing failed under the row, so the row is gone and
+``tb/pending`` is empty (``f9a7ab9``). ``make metal-area-check`` stays in ``make signoff``: the
+slice's own run leaves the extra rules out (over 10,000 cells) and the top's checks the slices as
+black boxes, so it is the only check of Metal4 area inside the slices. On the merged GDS of both
+levels, via cells included, it finds 0 of 12,335 slice and 0 of 72,824 top Metal4 shapes under
+0.144 um2, and it finds the four stubs on the command's checked GDS (seen to fail on a layout with
+one stub and on a missing file, ``make metal-area-selftest``, also in CI). A run of part 5 by hand
+on the merged top GDS (run m4d-1, 37 minutes) gave 0 markers, M4.d included.
+
+Every own check of signoff-full-11 passed (each exit status 0), with the same figures as in
+signoff-full-10 and on the working build of top-trial-7, whose flow inputs are signoff-full-10's.
+The ``scan_en`` share is from scan-en-1 and signoff-full-12, which agree:
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +142,14 @@ build of top-trial-7, whose flow inputs are signoff-full-10's, gave the same fig
      - 0.075% + 0.186% = 0.261%
    * - Floorplan and chain checks
      - slice 8 of 8, top 12 of 12 (response flops 59.2 and 49.6 um from their pins, limit 60 um)
+   * - The top's share of the ``scan_en`` budget in ``shift``, slow
+     - 7.490 ns at ``u_slice0``, 6.747, 3.998 and 2.820 ns at slices 1 to 3 (limit 7.75 ns)
 
 Before and after
 ----------------
 
-Release 1.2 is signoff-full-8 and its clean build, release 1.3 is signoff-full-10. Power is on the
+Release 1.2 is signoff-full-8 and its clean build, release 1.3 is signoff-full-10, whose figures
+signoff-full-11 repeats with the new fillers. Power is on the
 workload run, by ``make power-split-top``. The clock figures come from ``make clock-tree-slice
 clock-tree-top`` and ``make flat-timing``, at the slow corner unless stated.
 
@@ -244,7 +286,7 @@ and counts resized repair buffers too, so they differ a little from the hand cou
      - +3.389 / +0.052 ns (``scan_en`` timed)
    * - Top ``shift``: setup at slow / hold at fast
      - +3.650 / +0.095 ns (``scan_en`` held)
-     - +3.162 / +0.036 nsBA
+     - +3.162 / +0.036 ns
    * - ``ahb_hreadyout`` and ``ahb_hresp`` clock-to-output, slow
      - 1.151 and 1.147 ns
      - 1.154 and 1.110 ns
@@ -448,9 +490,15 @@ What was not run, and what stays open
   hold-padding-slice`` on the trial build of top-trial-7, whose slice is signoff-full-10's). The 0.20 ns bound is a target
   of the top only.
 * The top's share of the ``scan_en`` budget in ``shift`` (7.75 ns of wire to the slices' pins) is
-  not checked by the top's own sign-off, because the slice's timing view has no setup arc on
-  ``scan_en``. Flat timing in ``shift`` times the whole path. The arrival at the slices' pins was
-  read once on a trial layout (about 7.6 ns at ``u_slice0``), not on signoff-full-10.
+  not checked by the sign-off command, because the slice's timing view has no setup arc on
+  ``scan_en``. ``make scan-en-share`` (``scripts/scan_en_share.tcl``, in ``make signoff`` from
+  ``f202467``) reads it on the routed top at slow: 7.490 ns at ``u_slice0``, 0.260 ns inside the
+  share (run scan-en-1). Its self-test fails on a share of 1.0 ns, a missing SPEF and a ``scan_en``
+  held by case analysis. It reads the wire's own delay, port to pin, while both levels refer their
+  port delays to the mean clock arrival at their own flops, so its figure can be off by up to the
+  skew over both levels (0.327 ns) either way. Flat timing in ``shift`` times the whole path
+  (+3.389 ns). The flow's own mode keeps a setup exception from ``scan_en``, so its timing repair
+  never shortens that wire; it was not rebuffered in this release.
 * The sign-off command needs ``scan_en`` held at 0 for ``equiv`` and ``rtl``, which compare the
   routed netlists with scan-free references (the ``[[inserted]]`` entries). Every timing check
   needs nothing held: ``func`` holds ``scan_en`` at 0 by the project's choice, and ``constrained``
@@ -458,5 +506,8 @@ What was not run, and what stays open
 * The 27.75 ns outside that the slice gives ``scan_en`` in ``shift`` leaves 12.0 ns inside after
   the 0.25 ns uncertainty. An earlier text of the plan spoke of 10 ns inside, which does not follow
   from these figures; the constraints use 27.75 ns.
-* Not run: the static drop with real bumps, glitch power, the kit's density rules and ``make
-  antenna-strict`` on this layout.
+* ``make antenna-strict`` on signoff-full-10's top (run antenna-13, 21 minutes; its wires are
+  signoff-full-11's): 0 markers in 31 rules, no gate over the limit of 200. The worst ratio is
+  199.75, at the top (``rebuffer1746/A``, Metal4), and the worst inside every slice 199.23
+  (``_16546_/B_N``, Metal4).
+* Not run: the static drop with real bumps, glitch power and the kit's density rules.

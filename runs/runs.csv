@@ -84,3 +84,8 @@ swc_slice,rebuild-1.2-a,6_final,0.272,0.000,0.046,0,0,1231100,5e379c8,release_1_
 swc_slice,rebuild-1.2,6_final,0.272,0.000,0.046,0,0,1231100,5e379c8,release_1_3.rst
 swc_top,rebuild-1.2,6_final,1.019,0.000,0.027,0,0,8326200,5e379c8,release_1_3.rst
 swc_top,signoff-full-10,6_final,0.260,0.000,0.036,0,,8326200,9b4abee,release_1_3.rst
+swc_top,drc-fill8,6_final,,,,,0,8326200,f59d0e6,release_1_3.rst
+swc_slice,signoff-full-11,6_final,0.385,0.000,0.047,0,0,1231100,f9a7ab9,release_1_3.rst
+swc_top,signoff-full-11,6_final,0.260,0.000,0.036,0,0,8326200,f9a7ab9,release_1_3.rst
+swc_slice,signoff-full-12,6_final,0.385,0.000,0.047,0,0,1231100,f202467,release_1_3.rst
+swc_top,signoff-full-12,6_final,0.260,0.000,0.036,0,0,8326200,f202467,release_1_3.rst
