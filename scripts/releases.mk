@@ -18,15 +18,18 @@ release_tree = $(BUILD)/release-$(RELEASE)
 
 .PHONY: rebuild-release
 
-# Unpack the release's commit into a clean tree under build/, give it a build folder of its own,
-# and run its targets there, one after another. The tree needs this checkout's history.
+# Check the release's commit out into a clone under build/, give it a build folder of its own,
+# and run its targets there, one after another. The clone needs this checkout's history. It is a
+# git tree, since the hand-off manifest names the commit it was built from and whether the tree
+# was clean; with a record commit the tree shows runs/signoff.csv as changed.
 rebuild-release:
 	@if [ -z "$(RELEASE_COMMIT_$(RELEASE))" ]; then \
 		echo "rebuild-release: give RELEASE=1.0, 1.1, 1.2 or 1.3"; exit 1; fi
 	@echo "rebuild-release: release $(RELEASE) from commit $(RELEASE_COMMIT_$(RELEASE)) in $(release_tree)"
 	rm -rf $(release_tree)/source
 	mkdir -p $(release_tree)/source $(release_tree)/build
-	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(release_tree)/source
+	git clone -q --no-checkout $(CURDIR) $(release_tree)/source
+	git -C $(release_tree)/source checkout -q --detach $(RELEASE_COMMIT_$(RELEASE))
 	$(if $(RELEASE_RECORD_$(RELEASE)),git show $(RELEASE_RECORD_$(RELEASE)):runs/signoff.csv > $(release_tree)/source/runs/signoff.csv)
 	ln -sfn $(abspath $(release_tree))/build $(release_tree)/source/build
 	$(MAKE) -C $(release_tree)/source $(RELEASE_TARGETS)
