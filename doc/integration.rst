@@ -70,8 +70,9 @@ Hand-off views
 ==============
 
 ``make handoff`` collects the views of release 1.3 in ``build/handoff/`` from
-the routed layouts of both levels and their constraints. Releases 1.0 and 1.1
-are handed off from builds of their own commits (``make rebuild-release``).
+the routed layouts of both levels and their constraints. Earlier releases are
+handed off from builds of their own commits (``make rebuild-release``, which
+checks the commit out as a git clone, so that the manifest can name it).
 ``make handoff-check`` reads each view once: LEF and Liberty into the OpenROAD
 database and timer, the netlist with its SPEF and SDC into the timer, and the
 GDS into KLayout. It times each level at the slow, typical and fast corners in

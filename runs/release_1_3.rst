@@ -35,10 +35,25 @@ release commit's own file held release 1.1's. The rebuild now takes ``runs/signo
 ``81d8ec4``. The second attempt gave SIGNOFF PASS at ``swc_slice`` (29 passed) and ``swc_top`` (30
 passed), every own check passed, and its figures equal release 1.2's: slice 18.752 mW, setup
 +0.272 ns, hold +0.046 ns; flat slow ``func`` +1.043 / +0.085 ns; static drop 0.300% and 0.281%.
+The target as a whole then failed, at the hand-off that follows ``make signoff``: the rebuild
+unpacked the commit with ``git archive``, and the hand-off manifest, which names the commit it was
+built from, stopped on a tree without git (``handoff_manifest: git rev-parse HEAD failed``). The
+first record of this release reported the sign-off and left that failure out.
 ``make model`` at ``9b4abee``: 21 of 21 checks passed. Neither depends on the filler change.
 
+``make rebuild-release RELEASE=1.3`` (run rebuild-1.3, from ``fbba2e5``) rebuilt release 1.3 from
+``f202467``: SIGNOFF PASS at ``swc_slice`` (29 passed) and ``swc_top`` (30 passed),
+every own check passed, ``scan-en-share`` included, the same figures, and then stopped at the
+hand-off manifest in the same way, 49 minutes after its start. ``make rebuild-release`` now checks the release out as a git clone (``c983f18``).
+With it, ``make rebuild-release RELEASE_TARGETS="handoff handoff-check"`` on the rebuilt builds
+read back 23 of 23 hand-off files for release 1.3 (run rebuild-1.3-h; the manifest names
+``f202467`` and a clean tree) and for release 1.2 (run rebuild-1.2-h; the manifest names
+``5e379c8`` and a tree with one changed path, ``runs/signoff.csv`` taken from ``81d8ec4``). The
+sign-off part was not run again after the change, which touches only how the tree is unpacked.
+
 CI (``.ci/run`` with an empty HOME, on a clean clone) passed at ``b700032`` in 17 minutes, at
-``ffc2e42`` in 16, at ``c0ad86a`` in 15, and at ``f202467``, the release commit, in 15 (882 s).
+``ffc2e42`` in 16, at ``c0ad86a`` in 15, at ``f202467``, the release commit, in 15 (882 s), and at
+``fbba2e5`` in 14 (811 s).
 
 The commits after ``f202467`` change documents and the list of releases that ``make
 rebuild-release`` knows. The first clean run of this release,
@@ -76,8 +91,8 @@ the top fell to 9,037 as its hold cells went, so they ran at the top for the fir
 flat, in six parts of one thread each. The main deck and parts 1, 2, 3 and 5 finished within 35
 minutes; parts 0 and 4 had not finished after 180.
 
-Cause. The command's checked GDS holds the top's own cells flat, and 696,185 of its 705,222
-instances were filler cells: 693,261 ``sg13g2_fill_2`` and 2,924 ``sg13g2_fill_1``, about 2.5 mm2
+Cause. The command reads its checked GDS flat, and 696,185 of the top's 705,222 instances were
+filler cells: 693,261 ``sg13g2_fill_2`` and 2,924 ``sg13g2_fill_1``, about 2.5 mm2
 of empty rows around the slices, since the die is set by the four slices and its 1.6:1 outline.
 Each filler draws Activ ties, a GatPoly shape and contacts (8 in a ``fill_2``, 16 in a
 ``fill_8``), so the flat layers held about 5.5 million contacts. Copies of parts 0 and 4 run by

@@ -89,3 +89,5 @@ swc_slice,signoff-full-11,6_final,0.385,0.000,0.047,0,0,1231100,f9a7ab9,release_
 swc_top,signoff-full-11,6_final,0.260,0.000,0.036,0,0,8326200,f9a7ab9,release_1_3.rst
 swc_slice,signoff-full-12,6_final,0.385,0.000,0.047,0,0,1231100,f202467,release_1_3.rst
 swc_top,signoff-full-12,6_final,0.260,0.000,0.036,0,0,8326200,f202467,release_1_3.rst
+swc_slice,rebuild-1.3,6_final,0.385,0.000,0.047,0,0,1231100,f202467,release_1_3.rst
+swc_top,rebuild-1.3,6_final,0.260,0.000,0.036,0,0,8326200,f202467,release_1_3.rst

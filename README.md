@@ -31,9 +31,12 @@ release-6: SIGNOFF PASS, 30 passed at the slice and 31 at the top) and `make han
 handoff-check` read back all 23 hand-off files of release 1.3 with a clean manifest (run
 handoff-14). The commits after `f202467` change documents and the list of rebuildable releases
 only. `make rebuild-release RELEASE=1.2` rebuilt release 1.2 from `5e379c8` and gave SIGNOFF PASS
-at both levels with release 1.2's figures (run rebuild-1.2), and `make model` at `9b4abee` passed
-its 21 protocol checks. CI (`.ci/run` with an empty HOME on a clean clone) passed at `f202467` in
-15 minutes. The record is `runs/release_1_3.rst`, and the figures below come from signoff-full-12
+at both levels with release 1.2's figures (run rebuild-1.2), and `make rebuild-release
+RELEASE=1.3` did the same for release 1.3 from `f202467` (run rebuild-1.3); both then stopped at the
+hand-off, whose manifest needs a git tree, until `c983f18` made the rebuild a git clone, after
+which the hand-off of each rebuilt release read back 23 of 23 files (runs rebuild-1.2-h and
+rebuild-1.3-h). `make model` at `9b4abee` passed its 21 protocol checks. CI (`.ci/run` with an
+empty HOME on a clean clone) passed at `f202467` in 15 minutes and at `fbba2e5` in 14. The record is `runs/release_1_3.rst`, and the figures below come from signoff-full-12
 or signoff-full-11, which agree, unless another run is named; signoff-full-10, the first clean run
 of this release, gave the same figures but timed out in the top's DRC before the filler change.
 
@@ -98,7 +101,8 @@ signoff-full-11 and signoff-full-12), the release bars of both levels (release-6
 (scan shift, flat timing with its skew limit, the lockup latch report, the clock tree report with
 its skew limit, the hold padding report, the static drop split, the floorplan checks and the
 Metal4 area check), the `scan_en` share check, the strict antenna check, the hand-off views of
-release 1.3, the proof of the gated registers, and the rebuild of release 1.2 from its commit.
+release 1.3, the proof of the gated registers, and the rebuilds of releases 1.2 and 1.3 from
+their commits.
 `tb/pending` is empty.
 
 Open, and known limits:
@@ -163,10 +167,11 @@ the clocks, and `make worst-paths` gives the worst setup path of each class with
 would keep at 129.9375 MHz. `make antenna-strict` runs the kit's antenna deck in a stricter form
 on the merged GDS, `make macro-paths` writes the SRAM path table and `make north-pins-check`
 holds the north pin table to the final DEF. `make model` checks the protocol models.
-`make rebuild-release RELEASE=1.0` (or `1.1`, `1.2`) unpacks that release's commit into
-`build/release-1.0` and runs its own `make signoff handoff handoff-check` there; release 1.0 is
-commit `8eff78a`, release 1.1 is `30170b2` and release 1.2 is `5e379c8`, whose recorded figures
-are taken from `81d8ec4`. The self-tests of these reports (`make clock-tree-selftest`,
+`make rebuild-release RELEASE=1.0` (or `1.1`, `1.2`, `1.3`) checks that release's commit out as a
+git clone in `build/release-1.0/source` and runs its own `make signoff handoff handoff-check`
+there (`RELEASE_TARGETS` chooses others); release 1.0 is commit `8eff78a`, release 1.1 is
+`30170b2`, release 1.2 is `5e379c8`, whose recorded figures are taken from `81d8ec4`, and release
+1.3 is `f202467`. The self-tests of these reports (`make clock-tree-selftest`,
 `flat-timing-selftest`, `hold-padding-selftest`, `lockup-timing-selftest`,
 `scan-en-share-selftest`) need a routed build; `make worst-paths-selftest` and
 `make metal-area-selftest` run in CI. `make help` lists the other targets. Builds go to
