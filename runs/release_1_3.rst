@@ -52,11 +52,12 @@ read back 23 of 23 hand-off files for release 1.3 (run rebuild-1.3-h; the manife
 sign-off part was not run again after the change, which touches only how the tree is unpacked.
 
 CI (``.ci/run`` with an empty HOME, on a clean clone) passed at ``b700032`` in 17 minutes, at
-``ffc2e42`` in 16, at ``c0ad86a`` in 15, at ``f202467``, the release commit, in 15 (882 s), and at
-``fbba2e5`` in 14 (811 s).
+``ffc2e42`` in 16, at ``c0ad86a`` in 15, at ``f202467``, the release commit, in 15 (882 s), at
+``fbba2e5`` in 14 (811 s), and at ``1193d59``, after the change to ``make rebuild-release``, in 14
+(827 s).
 
-The commits after ``f202467`` change documents and the list of releases that ``make
-rebuild-release`` knows. The first clean run of this release,
+The commits after ``f202467`` change documents and ``make rebuild-release`` only (the releases it
+knows, and a git clone in place of an unpacked archive). The first clean run of this release,
 signoff-full-10 at ``9b4abee``, failed at the top's DRC on a time-out (section The top's DRC); its
 other figures equal signoff-full-11's, and the tables below keep its run name where they were
 first read there.

@@ -29,14 +29,13 @@ every own check passing. The top's DRC ran the kit's extra rules too, since the 
 signoff-full-11), and on its build `make release` passed the release bars of both levels (run
 release-6: SIGNOFF PASS, 30 passed at the slice and 31 at the top) and `make handoff
 handoff-check` read back all 23 hand-off files of release 1.3 with a clean manifest (run
-handoff-14). The commits after `f202467` change documents and the list of rebuildable releases
-only. `make rebuild-release RELEASE=1.2` rebuilt release 1.2 from `5e379c8` and gave SIGNOFF PASS
+handoff-14). The commits after `f202467` change documents and `make rebuild-release` only. `make rebuild-release RELEASE=1.2` rebuilt release 1.2 from `5e379c8` and gave SIGNOFF PASS
 at both levels with release 1.2's figures (run rebuild-1.2), and `make rebuild-release
 RELEASE=1.3` did the same for release 1.3 from `f202467` (run rebuild-1.3); both then stopped at the
 hand-off, whose manifest needs a git tree, until `c983f18` made the rebuild a git clone, after
 which the hand-off of each rebuilt release read back 23 of 23 files (runs rebuild-1.2-h and
 rebuild-1.3-h). `make model` at `9b4abee` passed its 21 protocol checks. CI (`.ci/run` with an
-empty HOME on a clean clone) passed at `f202467` in 15 minutes and at `fbba2e5` in 14. The record is `runs/release_1_3.rst`, and the figures below come from signoff-full-12
+empty HOME on a clean clone) passed at `f202467` in 15 minutes, at `fbba2e5` in 14 and at `1193d59` in 14. The record is `runs/release_1_3.rst`, and the figures below come from signoff-full-12
 or signoff-full-11, which agree, unless another run is named; signoff-full-10, the first clean run
 of this release, gave the same figures but timed out in the top's DRC before the filler change.
 
