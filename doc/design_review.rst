@@ -299,7 +299,7 @@ go into the release 1.2 record. Coverage marked planned does not exist yet.
      - medium
      - The case stays with software beside the ``vrst_n`` rule, and the
        interface document states it in section Cases left to software. With
-       ``RF_SLOT`` not 0, beat 0 taken within three ``vclk`` cycles of
+       ``RF_SLOT`` not 0, beat 0 taken within four ``vclk`` cycles of
        ``hrst_n`` falling after a flush or a ``vclk`` reset goes into an
        undefined slot.
      - the top's ``+test=reset``, and the case of ``hrst_n`` alone in

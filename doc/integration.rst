@@ -741,6 +741,6 @@ block until the fifth cycle, and ``FLUSH_BUSY`` reads 1 from the write on.
 ``ID`` reads 0x5357_4302. Two cases stay with software: ``RF_SLOT`` must be
 written at least five ``hclk`` cycles before ``vrst_n`` rises, and an
 ``hrst_n`` assertion alone with ``RF_SLOT`` not 0 can put a column whose beat 0
-follows within three ``vclk`` cycles into an undefined slot (the interface
+follows within four ``vclk`` cycles into an undefined slot (the interface
 document, sections ERROR response, RF_SLOT and the flush hold, and Cases left
 to software).

@@ -10,9 +10,11 @@ observe at these ports and registers, and the outcome wherever two requests can
 meet on one word or resource. The behavior behind them is described in the
 specification (Screech-SWC specification).
 
-This document describes releases 1.1 and 1.2, whose ``ID`` reads
+This document describes releases 1.1 to 1.4, whose ``ID`` reads
 0x5357_4302. Section Changes from release 1.0 lists what differs from the
-first release, and section Changes in release 1.2 what differs from 1.1.
+first release, section Changes in release 1.2 what differs from 1.1, and
+section Changes in release 1.4 what differs from 1.2 and 1.3, which behave
+alike.
 
 
 Ports of swc_top
@@ -562,7 +564,7 @@ The ``hclk`` logic cannot see two cases coming, and software must keep to them.
   rises. Otherwise the slot that the ``vclk`` reset sets is undefined.
 * An ``hrst_n`` assertion alone clears ``RF_SLOT`` asynchronously while its
   synchronizer may be sampled. With ``RF_SLOT`` not 0, a column whose beat 0 is
-  taken within three ``vclk`` cycles of ``hrst_n`` falling, after a flush or a
+  taken within four ``vclk`` cycles of ``hrst_n`` falling, after a flush or a
   ``vclk`` reset, goes into an undefined slot. Beat 0 taken later than that
   goes into slot 0, the reset value of ``RF_SLOT``, and beat 0 taken before
   ``hrst_n`` falls goes into the old ``RF_SLOT``. If the system can assert
@@ -585,7 +587,7 @@ Crossings between the clocks
      - ``ms_req_ready`` and ``rf_ready`` low within 4 ``vclk`` cycles after the
        synchronized value falls
    * - ``RF_SLOT`` to ``vclk``
-     - two-stage synchronizer per bit, static
+     - two-stage synchronizer per bit and one more register, static
      - used at the next flush or ``vclk`` reset, and kept steady ahead of a
        flush by the ERROR response and the hold
    * - ``CTRL.FLUSH``
@@ -785,3 +787,34 @@ and ``ID`` still reads 0x5357_4302, so software cannot tell the two releases
 apart and needs no change. Inside each slice the valid bits and the order bits
 of the write buffer are now clock gated. The pins, their order, the clocks and
 the timing budgets are those of release 1.1.
+
+
+Changes in release 1.4
+======================
+
+Release 1.4 mends three faults of the top's crossings. The ports, pins,
+timing budgets and registers are those of release 1.3, and software written
+for it needs no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - Releases 1.2 and 1.3
+     - Release 1.4
+   * - ``STATUS`` SLOT and STAGED and the counters read in the first cycles
+       after ``hrst_n`` alone
+     - can return the values from before the reset
+     - 0 until the next snapshot, as section Registers states
+   * - ``vrst_n`` falling while ``hclk`` takes a snapshot
+     - a read before VRESET reads 1 can return a mix of old bits and 0
+     - the last snapshot or the cleared values
+   * - Beat 0 offered while ``CTRL`` = 0x0 and then an ``RF_SLOT`` write
+       reach ``vclk``
+     - the column can go into a slot made of old and new ``RF_SLOT`` bits
+     - the column goes into the old or the new ``RF_SLOT``
+   * - ``hrst_n`` alone with ``RF_SLOT`` not 0 (section Cases left to
+       software)
+     - beat 0 taken within three ``vclk`` cycles goes into an undefined slot
+     - within four ``vclk`` cycles

@@ -33,14 +33,28 @@ module swc_cdc (
     .q     (video_enable)
   );
 
+  logic [3:0] first_slot_synced;
+
   swc_sync #(
     .WIDTH (4)
   ) u_first_slot_sync (
     .clk   (vclk),
     .rst_n (vrst_n),
     .d     (ctrl_first_slot),
-    .q     (first_slot)
+    .q     (first_slot_synced)
   );
+
+  // Delay RF_SLOT one edge behind ENABLE. Beat 0 taken at an edge was allowed by an ENABLE sample
+  // three edges earlier, so the slot then comes from an RF_SLOT sample of that same edge. RF_SLOT
+  // changes at least one hclk period after ENABLE falls, which covers any difference of the two
+  // crossing paths within their bound, and no bit can be new while ENABLE was still seen at 1.
+  always_ff @(posedge vclk or negedge vrst_n) begin
+    if (!vrst_n) begin
+      first_slot <= '0;
+    end else begin
+      first_slot <= first_slot_synced;
+    end
+  end
 
   // The request rises only once the last acknowledgement has fallen, so an old one never ends a new flush.
   logic flush_request_level;
@@ -103,6 +117,17 @@ module swc_cdc (
     .q     (vclk_in_reset)
   );
 
+  // Wait two edges after the vclk reset, until the acknowledgement's synchronizer shows hclk's level
+  logic snapshot_settled;
+
+  always_ff @(posedge vclk or negedge vrst_n) begin
+    if (!vrst_n) begin
+      snapshot_settled <= 1'b0;
+    end else begin
+      snapshot_settled <= ~in_reset;
+    end
+  end
+
   // Snapshot handshake, vclk side. The holding register is loaded one edge before the request rises.
   logic snapshot_request;
   logic snapshot_loaded;
@@ -110,7 +135,7 @@ module swc_cdc (
   logic snapshot_ack;
   logic load_holding;
 
-  assign load_holding = ~snapshot_request & ~snapshot_ack_seen & ~snapshot_loaded;
+  assign load_holding = ~snapshot_request & ~snapshot_ack_seen & ~snapshot_loaded & snapshot_settled;
 
   always_ff @(posedge vclk or negedge vrst_n) begin
     if (!vrst_n) begin
@@ -147,18 +172,12 @@ module swc_cdc (
     .gated_clk   (holding_clk)
   );
 
-  always_ff @(posedge holding_clk or negedge vrst_n) begin
-    if (!vrst_n) begin
-      holding_slot <= '0;
-      holding_staged <= '0;
-      holding_replay_count <= '0;
-      holding_slot_count <= '0;
-    end else begin
-      holding_slot <= slot;
-      holding_staged <= staged;
-      holding_replay_count <= replay_count;
-      holding_slot_count <= slot_count;
-    end
+  // No reset here: hclk may be capturing when vrst_n falls, and a load always precedes each request
+  always_ff @(posedge holding_clk) begin
+    holding_slot <= slot;
+    holding_staged <= staged;
+    holding_replay_count <= replay_count;
+    holding_slot_count <= slot_count;
   end
 
   // Snapshot handshake, hclk side. The holding register is captured on the first cycle the request is seen.
@@ -172,7 +191,24 @@ module swc_cdc (
     .q     (snapshot_request_seen)
   );
 
-  assign capture = snapshot_request_seen & ~snapshot_ack;
+  // A request raised before hrst_n carries holding registers loaded before it. Once the synchronizer
+  // has settled after hrst_n, such a request is acknowledged without a capture, and the next is taken.
+  logic [1:0] request_settled;
+  logic       snapshot_armed;
+
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      request_settled <= 2'b00;
+      snapshot_armed <= 1'b0;
+    end else begin
+      request_settled <= {request_settled[0], 1'b1};
+      if (request_settled[1] & ~snapshot_request_seen) begin
+        snapshot_armed <= 1'b1;
+      end
+    end
+  end
+
+  assign capture = snapshot_request_seen & ~snapshot_ack & snapshot_armed;
 
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
