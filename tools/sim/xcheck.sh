@@ -6,17 +6,20 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 usage() {
-  echo "usage: tools/sim/xcheck.sh [--design FILE] [--rtl DIR]" >&2
+  echo "usage: tools/sim/xcheck.sh [--design FILE] [--rtl DIR] [--out DIR]" >&2
   echo "  --rtl DIR takes the design files from DIR instead of their own folders" >&2
+  echo "  --out DIR writes the file list and log there (build/tb/xcheck by default)" >&2
   exit 2
 }
 
 design=designs/swc_top.json
 rtl_dir=
+out=build/tb/xcheck
 while [ $# -gt 0 ]; do
   case "$1" in
     --design) design=$2; shift ;;
     --rtl) rtl_dir=$2; shift ;;
+    --out) out=$2; shift ;;
     *) usage ;;
   esac
   shift
@@ -27,7 +30,6 @@ if [ ! -f "$design" ]; then
   exit 1
 fi
 
-out=build/tb/xcheck
 mkdir -p "$out"
 
 # List the design files, from another folder when asked
