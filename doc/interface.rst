@@ -185,7 +185,7 @@ and you sample them at edge 8. The read latency is therefore 8 cycles. A held
 read and the younger reads in flight are delayed as the specification states in
 section Held reads and replay. The response has no ready, and you must take it
 in the cycle in which ``ms_rsp_valid`` is high. While ``ms_rsp_valid`` is 0,
-``ms_rsp_data`` keeps its last value.
+``ms_rsp_data`` keeps its last value, and ``vrst_n`` clears it to 0.
 
 Refill
 ------
@@ -460,8 +460,9 @@ the table does not list read 0 and ignore writes.
      - RF_SLOT
      - RW
      - 0
-     - first refill slot after a ``vclk`` reset or a flush. A word write
-       while ENABLE or FLUSH_BUSY reads 1 is refused with ERROR.
+     - slot of the first column after a ``vclk`` reset or a flush (section
+       DMA rules). A word write while ENABLE or FLUSH_BUSY reads 1 is refused
+       with ERROR.
    * - 0x0C
      - ``STATUS``
      - 0
@@ -517,9 +518,9 @@ reset state within three ``hclk`` cycles.
 RF_SLOT and the flush hold
 --------------------------
 
-``RF_SLOT`` crosses to ``vclk`` through a two-stage synchronizer per bit and is
-used at the next flush or ``vclk`` reset. The hardware keeps it steady ahead of
-a flush in two ways. A word write while ``CTRL.ENABLE`` or FLUSH_BUSY reads 1
+``RF_SLOT`` crosses to ``vclk`` through a two-stage synchronizer per bit and one
+more register, and sets the slot of the first column after a flush or a
+``vclk`` reset (section DMA rules). The hardware keeps it steady in two ways. A word write while ``CTRL.ENABLE`` or FLUSH_BUSY reads 1
 is refused with ERROR (section ERROR response), and a flush written soon after
 an accepted ``RF_SLOT`` write is held on the ``hclk`` side.
 
@@ -584,12 +585,12 @@ Crossings between the clocks
      - What you see
    * - ``CTRL.ENABLE`` to ``vclk``
      - two-stage synchronizer
-     - ``ms_req_ready`` and ``rf_ready`` low within 4 ``vclk`` cycles after the
-       synchronized value falls
+     - ``ms_req_ready`` and ``rf_ready`` follow the synchronized value within
+       4 ``vclk`` cycles, and rise only where no other rule holds them low
    * - ``RF_SLOT`` to ``vclk``
      - two-stage synchronizer per bit and one more register, static
-     - used at the next flush or ``vclk`` reset, and kept steady ahead of a
-       flush by the ERROR response and the hold
+     - taken for the first column after a flush or a ``vclk`` reset when its
+       beat 0 is taken, and kept steady by the ERROR response and the hold
    * - ``CTRL.FLUSH``
      - four-phase handshake
      - ``FLUSH_BUSY`` from the write until the acknowledgement returns. A
@@ -601,6 +602,9 @@ Crossings between the clocks
    * - ``STATUS.VRESET``
      - two-stage synchronizer
      - follows the ``vclk`` reset within three ``hclk`` cycles
+
+Register accesses need no ``vclk``, and video needs no ``hclk``. A flush and
+the snapshot of the ``STATUS`` fields and counters wait for the stopped clock.
 
 
 Where requests meet
@@ -701,11 +705,15 @@ DMA rules
 =========
 
 * After a ``vclk`` reset and after a flush, you start at beat 0 of a column.
-  That column is stored in slot ``RF_SLOT`` and each following column in the
-  next slot, modulo 16.
+  That column is stored in the slot that ``RF_SLOT`` holds when its beat 0 is
+  taken, and each following column in the next slot, modulo 16. An
+  ``RF_SLOT`` write after FLUSH_BUSY reads 0 and before ``ENABLE`` is set
+  therefore decides the slot. A beat 0 taken while a ``CTRL`` write that
+  clears ``ENABLE`` and an ``RF_SLOT`` write behind it cross to ``vclk`` goes
+  into the old or the new ``RF_SLOT``.
 * You deliver each column whole, 256 beats in the order given above. You may
-  pause at any beat. The entries left in the slices are then written by the
-  age rule, soon after they have waited ``WB_AGE_LIMIT`` (32) cycles.
+  pause at any beat. The entries left in the slices are then written within
+  64 ``vclk`` cycles after the last beat is taken.
 * A flush with ``ENABLE`` = 1 completes only when the column in flight is
   complete. If you must stop in mid-column, software abandons the column as
   below, and you restart at beat 0.
