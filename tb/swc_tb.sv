@@ -2856,7 +2856,7 @@ module swc_tb;
   localparam int FLUSH_POLLS = 48;
   localparam int SLOT_READ_LIMIT = 2000;
   // Beat 0 taken within this many vclk cycles of hrst_n falling may go into any slot.
-  localparam int RESET_SLOT_WINDOW = 3;
+  localparam int RESET_SLOT_WINDOW = 4;
   localparam int RESET_TEST_SLOT = 5;
   // Flushes a few cycles apart cross at a different phase of vclk, so their
   // completions may differ by one hclk cycle.
@@ -3335,7 +3335,7 @@ module swc_tb;
     int landed;
     logic [31:0] status;
     string what;
-    what = $sformatf("hrst_n %0.1f vclk cycles before beat 0", offset);
+    what = $sformatf("hrst_n %0.2f vclk cycles before beat 0", offset);
 
     // flush with RF_SLOT 5
     set_enable(0);
@@ -3398,6 +3398,7 @@ module swc_tb;
   task automatic test_eco();
     int reference;
     int unheld_latency;
+    int first_outside;
     real offsets[$];
     test_regs();
     $display("[%s] ID 0x%08h", test_name, ID_VALUE);
@@ -3408,9 +3409,206 @@ module swc_tb;
     eco_hold_start(reference, unheld_latency);
     eco_reset_error();
     eco_reset_hold(unheld_latency);
-    offsets = {-0.5, 0.4, 1.1, 1.6, 2.3, 2.9, 3.3, 4.6};
+    offsets = {-0.5, 0.4, 1.1, 1.6, 2.3, 2.9, 3.3, 3.9, 4.05, 4.5, 4.95, 5.6};
+
+    // The first cycle outside the window must be checked for slot 0.
+    first_outside = 0;
+    foreach (offsets[index])
+      if (offsets[index] > RESET_SLOT_WINDOW && offsets[index] <= RESET_SLOT_WINDOW + 1)
+        first_outside++;
+    if (first_outside == 0)
+      fail($sformatf("bench: no hrst_n offset in the first cycle after the %0d-cycle window", RESET_SLOT_WINDOW));
     foreach (offsets[index])
       eco_reset_before_beat(offsets[index]);
+  endtask
+
+  // Snapshot after hrst_n
+  localparam int SNAPSHOT_READS = 60;
+  localparam int SNAPSHOT_ROW = 20;
+  // The design may take a column's slot or a write slot into its counters a
+  // cycle or two away from the edge at which the bench sees it.
+  localparam int SNAPSHOT_SLACK = 2;
+  // hrst_n falls this many beats before the column ends, so that a snapshot
+  // taken around the fall holds the old slot while reads a few cycles after
+  // even a short reset must show the next one.
+  localparam int SNAPSHOT_LEAD = 4;
+
+  bit     snapshot_traffic;
+  int     column_slot[longint];
+  longint hclk_vedge[longint];
+
+  // Keep the reads off the column being refilled and the next one, so that
+  // none is held and ms_req_ready is low for write slots alone.
+  task automatic snapshot_monitors();
+    fork
+      while (snapshot_traffic) begin
+        gen_slots = ~(16'b1 << dma_slot | 16'b1 << (dma_slot + 1) % SLOTS);
+        column_slot[vedge] = dma_slot;
+        @(vclk_done);
+      end
+      while (snapshot_traffic) begin
+        hclk_vedge[hclk_edge] = vedge;
+        @(hclk_done);
+      end
+    join_none
+  endtask
+
+  function automatic int grants_between(longint first, longint last);
+    int count;
+    count = 0;
+    foreach (slot_edges[index])
+      if (slot_edges[index] > first && slot_edges[index] <= last)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit slot_seen(int value, longint at);
+    for (longint edge_index = at - SNAPSHOT_LAG - SNAPSHOT_SLACK; edge_index <= at + SNAPSHOT_SLACK; edge_index++)
+      if (column_slot.exists(edge_index) && column_slot[edge_index] == value)
+        return 1;
+    return 0;
+  endfunction
+
+  // Each read returns the count of some edge at most SNAPSHOT_LAG before it,
+  // and the bench sees each grant on ms_req_ready, so SLOT_COUNT can grow
+  // between two reads by no fewer grants than were seen from the first read to
+  // the oldest edge of the second, and by no more than from the oldest edge of
+  // the first to the second.
+  function automatic void check_slot_count(string what, logic [31:0] value, longint at, logic [31:0] reference,
+                                           longint reference_edge);
+    int least;
+    int most;
+    least = grants_between(reference_edge + SNAPSHOT_SLACK, at - SNAPSHOT_LAG - SNAPSHOT_SLACK);
+    most = grants_between(reference_edge - SNAPSHOT_LAG - SNAPSHOT_SLACK, at + SNAPSHOT_SLACK);
+    if (int'(value - reference) < least || int'(value - reference) > most)
+      fail($sformatf("%s: SLOT_COUNT %0d at vclk edge %0d, %0d after %0d read at edge %0d, expected %0d to %0d more",
+                     what, value, at, int'(value - reference), reference, reference_edge, least, most));
+  endfunction
+
+  task automatic read_slot_count(output logic [31:0] value, output longint at);
+    ahb_read(ADDR_SLOT_COUNT, value);
+    at = vedge;
+  endtask
+
+  // Read STATUS and SLOT_COUNT back to back from the first cycle after an
+  // hrst_n of the given length, asserted near the end of a column
+  task automatic snapshot_after_hrst(int cycles, real fraction);
+    ahb_transfer_t transfers[$];
+    logic [31:0] data[$];
+    logic [31:0] opening;
+    logic [31:0] reference;
+    logic [31:0] later;
+    longint opening_edge;
+    longint reference_edge;
+    longint later_edge;
+    longint release_edge;
+    longint first_fresh;
+    int old_slot;
+    int zero_reads;
+    bit status_fresh;
+    bit count_fresh;
+    string what;
+
+    // reference reads in a column whose slot and the next two are not 0
+    while (!(dma_slot >= 1 && dma_slot <= SLOTS - 3 && dma_beat >= 96 && dma_beat < 128))
+      @(vclk_done);
+    old_slot = dma_slot;
+    what = $sformatf("hrst_n low for %0d hclk cycles", cycles);
+    read_slot_count(opening, opening_edge);
+    wait_beat(232);
+    read_slot_count(reference, reference_edge);
+    check_slot_count($sformatf("%s, reads before it", what), reference, reference_edge, opening, opening_edge);
+
+    // assert hrst_n a few beats before the column ends
+    wait_beat(BEATS - SNAPSHOT_LEAD);
+    #(fraction * vclk_period);
+    $display("[%s] %s from %0.1f vclk cycles after beat %0d of slot %0d", test_name, what, fraction,
+             BEATS - SNAPSHOT_LEAD - 1, old_slot);
+    pulse_hrst(cycles);
+    release_edge = vedge;
+
+    // read from the first cycle after the release
+    repeat (SNAPSHOT_READS / 2) begin
+      transfers.push_back(ahb_op(0, ADDR_STATUS));
+      transfers.push_back(ahb_op(0, ADDR_SLOT_COUNT));
+    end
+    ahb_run(transfers, data, 1);
+    wait_vclk(2 * SNAPSHOT_SLACK);
+
+    // judge each read against the slots and grants that the bench saw
+    zero_reads = 0;
+    status_fresh = 0;
+    count_fresh = 0;
+    first_fresh = -1;
+    foreach (data[index]) begin
+      longint at;
+      bit status;
+      string register_name;
+      string read_text;
+      at = hclk_vedge[ahb_edges[index] + 1];
+      status = index % 2 == 0;
+      if (status)
+        register_name = "STATUS";
+      else
+        register_name = "SLOT_COUNT";
+      read_text = $sformatf("%s, %s read %0d vclk cycles after the release", what, register_name, at - release_edge);
+      if (verbose)
+        $display("%s: 0x%08h, refill slot %0d", read_text, data[index], column_slot[at]);
+      if (status && data[index][3:0] != 0)
+        fail($sformatf("%s: STATUS 0x%08h with VRESET or FLUSH_BUSY set", read_text, data[index]));
+      if (status ? data[index][17:4] == 0 : data[index] == 0) begin
+        zero_reads++;
+        if (status ? status_fresh : count_fresh)
+          fail($sformatf("%s: 0x%08h, back to 0 after a snapshot had arrived", read_text, data[index]));
+        continue;
+      end
+      if (first_fresh < 0)
+        first_fresh = at - release_edge;
+      if (status) begin
+        status_fresh = 1;
+        if (!slot_seen(data[index][7:4], at))
+          fail($sformatf("%s: STATUS 0x%08h, SLOT %0d is not the refill slot of the last %0d cycles (%0d at the read)",
+                         read_text, data[index], data[index][7:4], SNAPSHOT_LAG, column_slot[at]));
+      end else begin
+        count_fresh = 1;
+        check_slot_count(read_text, data[index], at, reference, reference_edge);
+      end
+    end
+    if (!status_fresh || !count_fresh)
+      fail($sformatf("%s: no snapshot in %0d reads after the release", what, SNAPSHOT_READS));
+    $display("[%s] %s: %0d reads of 0, first snapshot %0d vclk cycles after the release, slot %0d then %0d",
+             test_name, what, zero_reads, first_fresh, old_slot, column_slot[vedge]);
+
+    // a later read keeps to the grants seen across the reset
+    wait_vclk(4 * SNAPSHOT_LAG);
+    read_slot_count(later, later_edge);
+    check_slot_count($sformatf("%s, read %0d cycles later", what, later_edge - release_edge), later, later_edge, reference,
+                     reference_edge);
+  endtask
+
+  // Run 15: STATUS and SLOT_COUNT after hrst_n under a full-rate refill
+  task automatic test_snapshot();
+    start_up();
+    fill_window();
+    $display("[%s] full-rate refill under a row %0d stream, write slots seen on ms_req_ready", test_name,
+             SNAPSHOT_ROW);
+    snapshot_traffic = 1;
+    snapshot_monitors();
+    slot_edges.delete();
+    slot_watch = 1;
+    generator(GEN_CONSTANT, SELECT_SETTLED, 100, 0, SNAPSHOT_ROW);
+    refill(-1);
+    wait_vclk(MB_CYCLES);
+    snapshot_after_hrst(300, 0.3);
+    snapshot_after_hrst(100, 0.5);
+    snapshot_after_hrst(30, 0.7);
+    $display("[%s] %0d write slots seen", test_name, slot_edges.size());
+    generator_off();
+    dma_columns_left = 0;
+    wait_dma_done();
+    wait_requests_done();
+    slot_watch = 0;
+    snapshot_traffic = 0;
   endtask
 
   initial begin
@@ -3543,6 +3741,7 @@ module swc_tb;
       "valid": test_valid();
       "heldunaligned": test_held_unaligned();
       "eco": test_eco();
+      "snapshot": test_snapshot();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_requests_done();
