@@ -153,8 +153,8 @@ if {$mode eq "shift"} {
 # The clocks are asynchronous and every path between them ends at a synchronizer or at a register
 # that a synchronized handshake loads. Bound each such path to just under the vclk period.
 # RF_SLOT changes at least one hclk period after CTRL.ENABLE falls, and vclk uses it one edge behind
-# ENABLE. A bound below the hclk period therefore keeps every RF_SLOT bit from reaching vclk before
-# the ENABLE sample that still allows a beat 0.
+# ENABLE. A bound below the hclk period, with room for both trees' skew, therefore keeps every
+# RF_SLOT bit from reaching vclk before the ENABLE sample that still allows a beat 0.
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks vclk] $crossing_bound
 # The same bound for the paths from vclk back into hclk.
 set_max_delay -ignore_clock_latency -from [get_clocks vclk] -to [get_clocks hclk] $crossing_bound

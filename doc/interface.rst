@@ -511,7 +511,8 @@ the table does not list read 0 and ignore writes.
 ``CTRL``, ``RF_SLOT`` and ``FLUSH_BUSY`` are ``hclk`` registers. The reset
 values in the table are those after ``hrst_n``. The counters are cleared by
 ``vrst_n``. After ``hrst_n`` the counters and the ``STATUS`` fields SLOT and
-STAGED read 0 until the next snapshot from ``vclk`` arrives. VRESET reads 0 for
+STAGED read 0 until the next snapshot from ``vclk`` arrives. They also read 0
+while VRESET reads 1, and after VRESET falls until the next snapshot. VRESET reads 0 for
 the two ``hclk`` cycles after ``hrst_n`` rises and then follows the ``vclk``
 reset state within three ``hclk`` cycles.
 
@@ -818,6 +819,10 @@ for it needs no change.
    * - ``vrst_n`` falling while ``hclk`` takes a snapshot
      - a read before VRESET reads 1 can return a mix of old bits and 0
      - the last snapshot or the cleared values
+   * - ``STATUS`` SLOT and STAGED and the counters read while VRESET reads 1
+       and in the first cycles after it falls
+     - the values from before the ``vclk`` reset
+     - 0 until the next snapshot, as section Registers states
    * - Beat 0 offered while ``CTRL`` = 0x0 and then an ``RF_SLOT`` write
        reach ``vclk``
      - the column can go into a slot made of old and new ``RF_SLOT`` bits

@@ -133,9 +133,11 @@ module swc_cdc (
   logic snapshot_loaded;
   logic snapshot_ack_seen;
   logic snapshot_ack;
+  logic snapshot_idle;
   logic load_holding;
 
-  assign load_holding = ~snapshot_request & ~snapshot_ack_seen & ~snapshot_loaded & snapshot_settled;
+  assign snapshot_idle = ~snapshot_request & ~snapshot_ack_seen & snapshot_settled;
+  assign load_holding = snapshot_idle & ~snapshot_loaded;
 
   always_ff @(posedge vclk or negedge vrst_n) begin
     if (!vrst_n) begin
@@ -145,7 +147,7 @@ module swc_cdc (
       if (snapshot_request & snapshot_ack_seen) begin
         snapshot_request <= 1'b0;
         snapshot_loaded <= 1'b0;
-      end else if (~snapshot_request & ~snapshot_ack_seen) begin
+      end else if (snapshot_idle) begin
         snapshot_request <= snapshot_loaded;
         snapshot_loaded <= 1'b1;
       end
@@ -220,15 +222,21 @@ module swc_cdc (
 
   logic snapshot_clk;
 
+  // Clear the copy while hclk sees the vclk reset, so that no value from before it is read after VRESET falls
   swc_clock_gate u_snapshot_gate (
     .clk         (hclk),
-    .enable      (capture),
+    .enable      (capture | vclk_in_reset),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk or negedge hrst_n) begin
     if (!hrst_n) begin
+      snapshot_slot <= '0;
+      snapshot_staged <= '0;
+      snapshot_replay_count <= '0;
+      snapshot_slot_count <= '0;
+    end else if (vclk_in_reset) begin
       snapshot_slot <= '0;
       snapshot_staged <= '0;
       snapshot_replay_count <= '0;

@@ -136,7 +136,7 @@ reason = "test_mode bypasses every vclk reset synchronizer and reset register, s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.ctrl_enable", "u_ahb_regs.ctrl_first_slot", "u_cdc.flush_ack_level", "u_cdc.flush_request_level", "u_cdc.snapshot_ack", "u_cdc.snapshot_request", "u_cdc.in_reset"]
-reason = "CTRL.ENABLE and RF_SLOT as levels, both levels of the four-phase flush and snapshot handshakes, and the vclk reset state for STATUS.VRESET. RF_SLOT is written only while ENABLE reads 0, at least one hclk period after ENABLE falls, and vclk uses it one edge behind ENABLE, so a beat 0 that ENABLE still allows takes every RF_SLOT bit from before the write, as long as each crossing path stays within its 8.0 ns bound"
+reason = "CTRL.ENABLE and RF_SLOT as levels, both levels of the four-phase flush and snapshot handshakes, and the vclk reset state for STATUS.VRESET. RF_SLOT is written only while ENABLE reads 0, at least one hclk period after ENABLE falls, and vclk uses it one edge behind ENABLE, so a beat 0 that ENABLE still allows takes every RF_SLOT bit from before the write, as long as each crossing path stays within its 8.0 ns bound. An hrst_n alone changes both at once, a case that the specification leaves to software"
 
 [[crossing]]
 scheme = "qualified"
