@@ -67,14 +67,12 @@ if { $drain_count != 78 } {
 }
 puts [format "Drain registers in x %.1f to %.1f, y %.1f to %.1f" $drain_x0 $drain_x1 $drain_y0 $drain_y1]
 
-# Keep logic out of the slice channels. Every wire between the south region and the north band
-# passes through them, and cells placed there add their own wires to channels that are already
-# full. The blockages are soft, so that repair can still buffer the long wires inside them.
-for { set s 0 } { $s < 3 } { incr s } {
-  set x0 [expr { [lindex $slice_x $s] + $slice_width }]
-  set x1 [lindex $slice_x [expr { $s + 1 }]]
-  set blockage [odb::dbBlockage_create $block [expr { round($x0 * $dbu) }] [expr { round($slice_y * $dbu) }] \
-    [expr { round($x1 * $dbu) }] [expr { round($slice_top * $dbu) }]]
-  $blockage setSoft
-  puts [format "Channel %d kept free of logic in x %.1f to %.1f" $s $x0 $x1]
-}
+# Keep logic out of the channel between slices 0 and 1. Most wires between the south region and
+# the north band pass through it, and cells placed there add their own wires to a channel that is
+# already full. The blockage is soft, so that repair can still buffer the long wires inside it.
+set channel_x0 [expr { [lindex $slice_x 0] + $slice_width }]
+set channel_x1 [lindex $slice_x 1]
+set blockage [odb::dbBlockage_create $block [expr { round($channel_x0 * $dbu) }] [expr { round($slice_y * $dbu) }] \
+  [expr { round($channel_x1 * $dbu) }] [expr { round($slice_top * $dbu) }]]
+$blockage setSoft
+puts [format "Channel between slices 0 and 1 kept free of logic in x %.1f to %.1f" $channel_x0 $channel_x1]

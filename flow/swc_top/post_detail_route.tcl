@@ -130,9 +130,10 @@ proc trim_round { round } {
         [$inst getName] $original $kept $slack $kept_slack]
     }
 
-    # A cell that still leaves too much with the least delay goes if its path keeps the margin
-    # without it
-    if { $kept_slack > $aim && $kept eq [lindex $ladder end] } {
+    # A cell that hold repair inserted, and that still leaves too much with the least delay, goes
+    # if its path keeps the margin without it. A repair buffer that hold repair only resized stays,
+    # because it also drives a wire: one taken out left a buf_1 1.1 mm from two SRAM data pins.
+    if { $kept_slack > $aim && $kept eq [lindex $ladder end] && [regexp {^hold[0-9]+$} [$inst getName]] } {
       set input [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
       set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
       set delay [expr { [get_property $output arrival_min] - [get_property $input arrival_min] }]

@@ -16,3 +16,7 @@ global_connect
 # Put the two response flops beside their west pins
 source [file join [file dirname [info script]] response_flops.tcl]
 place_response_flops
+
+# Remove the buffers that timing-driven placement left without loads
+source [file join $scripts remove_unloaded.tcl]
+remove_unloaded_buffers

@@ -17,6 +17,10 @@ check_placement -verbose
 source [file join [file dirname [info script]] .. scripts recover_power.tcl]
 recover_power 0.3 {vrst_n hrst_n scan_en}
 
+# Remove any buffer that the repairs left without loads
+source [file join [file dirname [info script]] .. scripts remove_unloaded.tcl]
+remove_unloaded_buffers
+
 # Route every net once more, because the incremental updates of the repairs leave a few gcell
 # edges at the channel mouths over capacity.
 global_route -congestion_iterations 100 \
