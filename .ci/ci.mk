@@ -33,6 +33,8 @@ ci-early: $(SLICE_FLOW)/results/3_place.def synth-top
 	@echo "ci: early sign-off of swc_top on its netlist"
 	signoff run signoff/swc_top.toml -j $(THREADS) --early $(TOP_SYNTH)/synth.v
 
-# Hold the placed slice and the flow settings to the floorplan and scan targets
+# Hold the placed slice and the flow settings to the floorplan and scan targets, run the four-state
+# reset simulation and the crossing sweep, and read the crossing sources of the synthesized top
 ci-checks: check-selftest check-placed-slice check-floorplan-slice scan-shift-selftest scan-shift-slice check-ir-selftest antenna-strict-selftest \
-	power-split-selftest worst-paths-selftest metal-area-selftest
+	power-split-selftest worst-paths-selftest metal-area-selftest xcheck xcheck-selftest crossing-sim crossing-sim-selftest \
+	crossing-sources-synth crossing-sources-selftest

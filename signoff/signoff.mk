@@ -4,7 +4,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # Give SIGNOFF_ARGS=--record after a change that moves the recorded figures, and commit runs/signoff.csv
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS := swc_slice swc_top
-SIGNOFF_OWN := scan-shift-slice scan-shift-top flat-timing lockup-timing check-ir check-floorplan-slice check-floorplan-top clock-tree-top hold-padding-top metal-area-check scan-en-share xcheck throughput-wb8 crossing-sources
+SIGNOFF_OWN := scan-shift-slice scan-shift-top flat-timing lockup-timing check-ir check-floorplan-slice check-floorplan-top clock-tree-top hold-padding-top metal-area-check scan-en-share xcheck throughput-wb8 crossing-sources crossing-sim
 
 .PHONY: signoff signoff-slice signoff-top signoff-own release
 
