@@ -50,8 +50,11 @@ with open(f"{out}/runs.txt", "w") as handle:
         handle.write(entry + "\n")
 with open(f"{out}/period.txt", "w") as handle:
     handle.write(str(design["clocks"][0]["period_ns"]) + "\n")
+with open(f"{out}/top.txt", "w") as handle:
+    handle.write(design["top"] + "\n")
 EOF
 period=$(cat "$out/period.txt")
+top=$(cat "$out/top.txt")
 
 # Kit models for the SRAM macro and the clock-gate cell
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -95,8 +98,17 @@ while IFS= read -r entry; do
     timeout 300 "$out/obj/Vswc_tb" $entry "+period_ns=$period" > "$log" 2>&1 || true
   else
     seed=$(echo "$entry" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
+    # Start the design from the state that the run asks of Verilator, since Poppy ignores
+    # +verilator+ arguments and would start it unknown instead.
+    rand_reset=$(echo "$entry" | sed -n 's/.*+verilator+rand+reset+\([0-9]\).*/\1/p')
+    rand_seed=$(echo "$entry" | sed -n 's/.*+verilator+seed+\([0-9]*\).*/\1/p')
+    start_state=()
+    case "$rand_reset" in
+      1) start_state=(--two-state=1 --two-state-module "$top") ;;
+      2) start_state=(--two-state="random:${rand_seed:-1}" --two-state-module "$top") ;;
+    esac
     timeout 1200 poppy sim --threads 1 -nospecify -f "$out/files.f" "${kit_models[@]}" --top swc_tb \
-      --seed "${seed:-1}" $entry "+period_ns=$period" > "$log" 2>&1 || true
+      --seed "${seed:-1}" "${start_state[@]}" $entry "+period_ns=$period" > "$log" 2>&1 || true
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -E '^(BENCH PASS|BENCH FAIL)' "$log" | tail -1 || true)
