@@ -664,9 +664,9 @@ Where requests meet
    * - An AHB access and ``vrst_n``
      - All registers stay accessible, and the response does not depend on
        ``vrst_n``. Writes to ``CTRL`` and accepted writes to ``RF_SLOT``
-       take effect and reach ``vclk`` after the reset. While
-       VRESET reads 1, the other ``STATUS`` fields and the counters hold their
-       last copy and have no meaning. A flush requested while ``vrst_n`` is
+       take effect and reach ``vclk`` after the reset. The other ``STATUS``
+       fields and the counters read 0 while VRESET reads 1 (section
+       Registers). A flush requested while ``vrst_n`` is
        low, or running when it falls, is carried out on the empty window after
        ``vrst_n`` rises, and ``FLUSH_BUSY`` stays 1 until then.
    * - A write slot and a replay

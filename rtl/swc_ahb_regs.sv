@@ -126,6 +126,17 @@ module swc_ahb_regs
     end
   end
 
+  // The snapshot reads 0 while VRESET reads 1. Its copy is cleared only from the next edge.
+  logic [9:0]  read_staged;
+  logic [3:0]  read_slot;
+  logic [31:0] read_replay_count;
+  logic [31:0] read_slot_count;
+
+  assign read_staged = vclk_in_reset ? '0 : snapshot_staged;
+  assign read_slot = vclk_in_reset ? '0 : snapshot_slot;
+  assign read_replay_count = vclk_in_reset ? '0 : snapshot_replay_count;
+  assign read_slot_count = vclk_in_reset ? '0 : snapshot_slot_count;
+
   // Read data comes from the registers in the data phase, so a read just after a write sees the new value.
   always_comb begin
     ahb_hrdata = '0;
@@ -134,9 +145,9 @@ module swc_ahb_regs
         3'd0: ahb_hrdata = ID_VALUE;
         3'd1: ahb_hrdata = {31'd0, ctrl_enable};
         3'd2: ahb_hrdata = {28'd0, ctrl_first_slot};
-        3'd3: ahb_hrdata = {14'd0, snapshot_staged, snapshot_slot, 2'd0, flush_busy | flush_pending, vclk_in_reset};
-        3'd4: ahb_hrdata = snapshot_replay_count;
-        3'd5: ahb_hrdata = snapshot_slot_count;
+        3'd3: ahb_hrdata = {14'd0, read_staged, read_slot, 2'd0, flush_busy | flush_pending, vclk_in_reset};
+        3'd4: ahb_hrdata = read_replay_count;
+        3'd5: ahb_hrdata = read_slot_count;
         default: ahb_hrdata = '0;
       endcase
     end
