@@ -66,8 +66,7 @@
       "+test=random +seed=1",
       "+test=buffer +seed=1",
       "+test=valid +seed=1",
-      "+test=eco +seed=1",
-      "+test=snapshot +seed=1"
+      "+test=eco +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

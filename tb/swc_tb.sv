@@ -249,6 +249,7 @@ module swc_tb;
   logic [63:0] dma_offer_data;
   int          mb_slot;
   longint      beat0_edge;
+  longint      beats_taken;
   bit          flush_pending;
   longint      beat_edges[BEATS];
 
@@ -469,6 +470,7 @@ module swc_tb;
       beat0_edge = vedge;
     end
     beat_edges[dma_beat] = vedge;
+    beats_taken++;
     if (verbose && (dma_beat % 32 == 0 || dma_beat == BEATS - 1))
       $display("beat %0d: slot %0d beat %0d", vedge, dma_slot, dma_beat);
     if (!window.beat(dma_slot, dma_beat, rf_data, vedge))
@@ -1823,8 +1825,8 @@ module swc_tb;
     logic [31:0] read_data[$];
     ahb_transfer_t transfers[$];
 
-    // reset from the start state
-    start_up();
+    // reset from the start state, reading STATUS and the counters from the first hclk cycle
+    snapshot_at_power_up();
     if (ready_windows != 1)
       fail("ready window after the first vrst_n not checked");
     expect_read(ADDR_ID, ID_VALUE, "ID after reset");
@@ -3435,6 +3437,7 @@ module swc_tb;
 
   bit     snapshot_traffic;
   int     column_slot[longint];
+  longint column_beats[longint];
   longint hclk_vedge[longint];
 
   // Keep the reads off the column being refilled and the next one, so that
@@ -3444,6 +3447,7 @@ module swc_tb;
       while (snapshot_traffic) begin
         gen_slots = ~(16'b1 << dma_slot | 16'b1 << (dma_slot + 1) % SLOTS);
         column_slot[vedge] = dma_slot;
+        column_beats[vedge] = beats_taken;
         @(vclk_done);
       end
       while (snapshot_traffic) begin
@@ -3462,8 +3466,12 @@ module swc_tb;
     return count;
   endfunction
 
-  function automatic bit slot_seen(int value, longint at);
-    for (longint edge_index = at - SNAPSHOT_LAG - SNAPSHOT_SLACK; edge_index <= at + SNAPSHOT_SLACK; edge_index++)
+  function automatic bit slot_seen(int value, longint at, longint first = 0);
+    longint oldest;
+    oldest = at - SNAPSHOT_LAG - SNAPSHOT_SLACK;
+    if (oldest < first)
+      oldest = first;
+    for (longint edge_index = oldest; edge_index <= at + SNAPSHOT_SLACK; edge_index++)
       if (column_slot.exists(edge_index) && column_slot[edge_index] == value)
         return 1;
     return 0;
@@ -3586,9 +3594,264 @@ module swc_tb;
                      reference_edge);
   endtask
 
-  // Run 15: STATUS and SLOT_COUNT after hrst_n under a full-rate refill
+  // Snapshot across vrst_n
+  localparam int VRST_SLOT = 12;
+  localparam int VRST_LEAD_READS = 8;
+  localparam int VRST_AFTER_HCLK = 80;
+  localparam int VRST_LEAST_COUNT = 32;
+  localparam int VRST_CLIMB_CYCLES = 8000;
+  // VRESET follows the vclk reset within three hclk cycles and a read returns
+  // it one cycle later. After the release the vclk side also stays in reset
+  // for the edges of its synchronizer.
+  localparam int VRESET_RISE_EDGES = 5;
+  localparam int VRESET_FALL_EDGES = 12;
+
+  // Grants seen after a vclk reset, leaving out the ready window, in which
+  // ms_req_ready is low for the reset and no beat has reached a write buffer
+  function automatic int grants_after_vrst(longint last);
+    return grants_between(vrelease_edge + READY_LAST_EDGE, last);
+  endfunction
+
+  // Read STATUS and SLOT_COUNT back to back through a vrst_n of the given
+  // length in mid-traffic and for VRST_AFTER_HCLK cycles after it
+  task automatic snapshot_across_vrst(int cycles);
+    ahb_transfer_t transfers[$];
+    logic [31:0] data[$];
+    logic [31:0] count_before;
+    logic [31:0] last_count;
+    logic [31:0] later;
+    longint count_before_edge;
+    longint later_edge;
+    longint fall_edge;
+    longint fall_hclk;
+    longint release_hclk;
+    longint first_fresh;
+    int old_slot;
+    int reads;
+    int vreset_reads;
+    int zero_reads;
+    int least;
+    int most;
+    int errors;
+    bit vreset_seen;
+    bit vreset_fell;
+    bit status_fresh;
+    string what;
+
+    // wait for a column away from the restart slot
+    while (dma_slot == rf_slot_reg || dma_slot == (rf_slot_reg + 1) % SLOTS || dma_beat < 96 || dma_beat >= 160)
+      @(vclk_done);
+    old_slot = dma_slot;
+    errors = error_count;
+    what = $sformatf("vrst_n low for %0d vclk cycles", cycles);
+    read_slot_count(count_before, count_before_edge);
+    if (count_before < VRST_LEAST_COUNT)
+      fail($sformatf("bench: %s, SLOT_COUNT only %0d before the reset", what, count_before));
+    if (vedge - last_accept_edge > 4)
+      fail($sformatf("bench: %s, no read accepted in the %0d cycles before the reset", what, vedge - last_accept_edge));
+
+    // read through the reset and after it
+    reads = VRST_LEAD_READS + int'($ceil(cycles * vclk_period / HCLK_PERIOD)) + VRST_AFTER_HCLK;
+    repeat ((reads + 1) / 2) begin
+      transfers.push_back(ahb_op(0, ADDR_STATUS));
+      transfers.push_back(ahb_op(0, ADDR_SLOT_COUNT));
+    end
+    $display("[%s] %s from beat %0d of slot %0d, SLOT_COUNT %0d, %0d reads", test_name, what, dma_beat, old_slot,
+             count_before, transfers.size());
+    fork
+      ahb_run(transfers, data);
+      begin
+        wait_hclk(VRST_LEAD_READS);
+        #(0.35 * HCLK_PERIOD);
+        fall_edge = vedge + 1;
+        fall_hclk = hclk_edge;
+        pulse_vrst(cycles);
+        release_hclk = hclk_edge;
+      end
+    join
+    wait_vclk(2 * SNAPSHOT_SLACK);
+
+    // judge each read
+    vreset_seen = 0;
+    vreset_fell = 0;
+    vreset_reads = 0;
+    zero_reads = 0;
+    first_fresh = -1;
+    status_fresh = 0;
+    last_count = 0;
+    foreach (data[index]) begin
+      longint sampled;
+      longint at;
+      string register_name;
+      string read_text;
+      sampled = ahb_edges[index] + 1;
+      at = hclk_vedge[sampled];
+      if (index % 2 == 0)
+        register_name = "STATUS";
+      else
+        register_name = "SLOT_COUNT";
+      read_text = $sformatf("%s, %s read in hclk cycle %0d after the fall", what, register_name, sampled - fall_hclk);
+      if (verbose)
+        $display("%s: 0x%08h", read_text, data[index]);
+      if ($isunknown(data[index])) begin
+        fail($sformatf("%s: 0x%08h", read_text, data[index]));
+        continue;
+      end
+
+      // STATUS
+      if (index % 2 == 0) begin
+        if (data[index][31:18] != 0 || data[index][3:1] != 0 || data[index][17:8] > 512)
+          fail($sformatf("%s: STATUS 0x%08h, reserved bits, FLUSH_BUSY or STAGED above 512", read_text, data[index]));
+        if (sampled <= fall_hclk && data[index][0])
+          fail($sformatf("%s: VRESET 1 before vrst_n fell", read_text));
+        if (sampled >= fall_hclk + VRESET_RISE_EDGES && sampled <= release_hclk + 1 && !data[index][0])
+          fail($sformatf("%s: VRESET 0 while vrst_n is low", read_text));
+        if (sampled >= release_hclk + VRESET_FALL_EDGES && data[index][0])
+          fail($sformatf("%s: VRESET still 1, %0d hclk cycles after the release", read_text, sampled - release_hclk));
+        if (data[index][0]) begin
+          if (vreset_fell)
+            fail($sformatf("%s: VRESET 1 again after it fell", read_text));
+          if (data[index][17:4] != 0)
+            fail($sformatf("%s: STATUS 0x%08h, SLOT %0d and STAGED %0d while VRESET reads 1", read_text, data[index],
+                           data[index][7:4], data[index][17:8]));
+          vreset_seen = 1;
+          vreset_reads++;
+          continue;
+        end
+        if (!vreset_seen)
+          continue;
+        vreset_fell = 1;
+        if (data[index][17:4] == 0) begin
+          zero_reads++;
+          if (status_fresh)
+            fail($sformatf("%s: STATUS 0x%08h, back to 0 after a snapshot had arrived", read_text, data[index]));
+          continue;
+        end
+        if (!slot_seen(data[index][7:4], at, fall_edge)) begin
+          fail($sformatf("%s: STATUS 0x%08h, SLOT %0d is not a refill slot since the reset (%0d at the read)",
+                         read_text, data[index], data[index][7:4], column_slot[at]));
+          continue;
+        end
+        if (data[index][17:8] > column_beats[at + SNAPSHOT_SLACK] - column_beats[fall_edge]) begin
+          fail($sformatf("%s: STATUS 0x%08h, STAGED %0d with %0d beats taken since the reset", read_text, data[index],
+                         data[index][17:8], column_beats[at + SNAPSHOT_SLACK] - column_beats[fall_edge]));
+          continue;
+        end
+        if (!status_fresh)
+          first_fresh = at - vrelease_edge;
+        status_fresh = 1;
+        continue;
+      end
+
+      // SLOT_COUNT
+      if (!vreset_seen)
+        continue;
+      if (!vreset_fell && index + 1 < data.size() && data[index + 1][0] === 1'b1) begin
+        if (data[index] != 0)
+          fail($sformatf("%s: SLOT_COUNT %0d while VRESET reads 1, %0d before the reset", read_text, data[index],
+                         count_before));
+        continue;
+      end
+      most = grants_between(fall_edge, at + SNAPSHOT_SLACK);
+      if (data[index] > most) begin
+        fail($sformatf("%s: SLOT_COUNT %0d, %0d before the reset, at most %0d grants seen since it", read_text,
+                       data[index], count_before, most));
+        continue;
+      end
+      if (data[index] < last_count)
+        fail($sformatf("%s: SLOT_COUNT fell from %0d to %0d", read_text, last_count, data[index]));
+      last_count = data[index];
+    end
+    if (!vreset_seen)
+      fail($sformatf("%s: VRESET never read 1", what));
+    if (!status_fresh)
+      fail($sformatf("%s: no STATUS snapshot in %0d hclk cycles after the release", what, VRST_AFTER_HCLK));
+    $display("[%s] %s: VRESET 1 in %0d reads, then %0d reads of STATUS 0, first snapshot %0d vclk cycles after the release, SLOT_COUNT %0d at the end",
+             test_name, what, vreset_reads, zero_reads, first_fresh, last_count);
+
+    // check the count once it has climbed again
+    for (int waited = 0; grants_after_vrst(vedge) < VRST_LEAST_COUNT; waited++) begin
+      if (waited == VRST_CLIMB_CYCLES) begin
+        fail($sformatf("bench: %s, only %0d grants in %0d cycles after the reset", what, grants_after_vrst(vedge),
+                       waited));
+        break;
+      end
+      @(vclk_done);
+    end
+    wait_vclk(SNAPSHOT_LAG);
+    read_slot_count(later, later_edge);
+    least = grants_after_vrst(later_edge - SNAPSHOT_LAG - SNAPSHOT_SLACK);
+    most = grants_between(fall_edge, later_edge + SNAPSHOT_SLACK);
+    if (later < least || later > most)
+      fail($sformatf("%s, read %0d cycles after the release: SLOT_COUNT %0d, expected %0d to %0d", what,
+                     later_edge - vrelease_edge, later, least, most));
+    $display("[%s] %s: SLOT_COUNT %0d, %0d vclk cycles after the release, %0d errors", test_name, what, later,
+             later_edge - vrelease_edge, error_count - errors);
+  endtask
+
+  // Read STATUS, REPLAY_COUNT and SLOT_COUNT back to back from the first hclk
+  // cycle after both resets at their minimum lengths. With no traffic every
+  // field but VRESET stays 0, before the first snapshot and after it.
+  localparam int POWER_UP_READS = 30;
+
+  task automatic snapshot_at_power_up();
+    ahb_transfer_t transfers[$];
+    logic [31:0] data[$];
+    int vreset_reads;
+    $display("[%s] both resets at their minimum lengths, then STATUS and the counters from the first hclk cycle",
+             test_name);
+    repeat (POWER_UP_READS) begin
+      transfers.push_back(ahb_op(0, ADDR_STATUS));
+      transfers.push_back(ahb_op(0, ADDR_REPLAY_COUNT));
+      transfers.push_back(ahb_op(0, ADDR_SLOT_COUNT));
+    end
+
+    // release both resets and read from the first cycle
+    fork
+      pulse_vrst();
+      begin
+        pulse_hrst();
+        ahb_run(transfers, data, 1);
+      end
+    join
+
+    // judge each read
+    vreset_reads = 0;
+    foreach (data[index]) begin
+      string register_name;
+      string expected;
+      logic [31:0] value;
+      value = data[index];
+      expected = "0";
+      case (index % 3)
+        0: begin
+          register_name = "STATUS";
+          expected = "0 but for VRESET";
+          vreset_reads += value[0] === 1'b1;
+          value[0] = 1'b0;
+        end
+        1: register_name = "REPLAY_COUNT";
+        default: register_name = "SLOT_COUNT";
+      endcase
+      if (value !== 0)
+        fail($sformatf("%s read in hclk cycle %0d after hrst_n at power-up: 0x%08h, expected %s", register_name,
+                       index + 1, data[index], expected));
+    end
+    if (data[data.size() - 3][0] !== 1'b0)
+      fail($sformatf("VRESET still 1 in the last read after power-up, %0d hclk cycles after hrst_n", data.size()));
+    $display("[%s] %0d reads after power-up, VRESET 1 in %0d of them, %0d errors", test_name, data.size(), vreset_reads,
+             error_count);
+    wait_vclk(12);
+  endtask
+
+  // Run 15: STATUS and the counters at power-up, and after hrst_n or vrst_n under a full-rate refill
   task automatic test_snapshot();
-    start_up();
+    snapshot_at_power_up();
+    snapshot_under_traffic();
+  endtask
+
+  // The reset run ends with the snapshot checks under traffic
+  task automatic snapshot_under_traffic();
     fill_window();
     $display("[%s] full-rate refill under a row %0d stream, write slots seen on ms_req_ready", test_name,
              SNAPSHOT_ROW);
@@ -3602,6 +3865,11 @@ module swc_tb;
     snapshot_after_hrst(300, 0.3);
     snapshot_after_hrst(100, 0.5);
     snapshot_after_hrst(30, 0.7);
+    $display("[%s] vrst_n alone under the same traffic, with the refill restarting at slot %0d", test_name, VRST_SLOT);
+    set_rf_slot(VRST_SLOT);
+    snapshot_across_vrst(300);
+    snapshot_across_vrst(30);
+    snapshot_across_vrst(VRST_MIN_CYCLES);
     $display("[%s] %0d write slots seen", test_name, slot_edges.size());
     generator_off();
     dma_columns_left = 0;
@@ -3689,6 +3957,7 @@ module swc_tb;
     dma_offer_data = '0;
     mb_slot = 0;
     beat0_edge = 0;
+    beats_taken = 0;
     flush_pending = 0;
     slot_watch = 0;
     in_vreset = 0;
@@ -3733,7 +4002,10 @@ module swc_tb;
       "unaligned": test_unaligned();
       "hold": test_hold();
       "flush": test_flush();
-      "reset": test_reset();
+      "reset": begin
+        test_reset();
+        snapshot_under_traffic();
+      end
       "regs": test_regs();
       "invalidate": test_invalidate();
       "random": test_random();
