@@ -12,7 +12,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 # Release
 # The views are those of the release that the working tree builds. Releases 1.0 and 1.1 are handed
 # off from builds of their own commits (make rebuild-release).
-override HANDOFF_RELEASE := 1.3
+override HANDOFF_RELEASE := 1.4
 
 handoff_top_flow = $(TOP_FLOW)
 handoff_top_constraints = $(TOP_SDC)
