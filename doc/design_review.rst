@@ -513,3 +513,73 @@ capture paths within one clock, the port budgets of ``shift`` against the
 constraints, the sign-off rule that an inserted enable takes more than one
 value across the modes, the hold-cell and power arithmetic, and the tests for
 the two survivors against the requirements.
+
+Release 1.4 (mends at the top)
+==============================
+
+The three mends of the top's crossing unit were reviewed against the
+specification, the constraints and the sign-off configuration's crossing
+reasons. Concrete cases were worked edge by edge and in small simulations with
+transport delays on the crossing wires and first stages that settle either
+way: resets of either side at each cycle of the handshakes, both resets,
+back-to-back register writes and power-up from a random state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The settled flag after ``vrst_n`` held back the holding registers'
+       load but not the handshake. At the first edge after the reset the
+       loaded flag rose without a load, and the first request carried the
+       holding registers from before the reset: ``SLOT_COUNT`` 111 after a
+       300-cycle reset, and from a random power-up state ``SLOT_COUNT``
+       1197346695 and ``STAGED`` 864.
+     - high
+     - The handshake starts only once the settled flag is set, so every
+       request follows a load.
+     - ``+test=reset``: reads from the first cycle after power-up and through
+       ``vrst_n`` alone under traffic
+   * - M2
+     - After ``vrst_n`` alone the ``hclk`` copy kept the values from before
+       the reset, and reads after VRESET had fallen returned them until the
+       first new snapshot. Release 1.3 does the same.
+     - medium
+     - The copy reads 0 while VRESET reads 1 and is cleared then, so it reads
+       0 until the next snapshot.
+     - ``+test=reset``, ``vrst_n`` alone for 300, 30 and 4 cycles
+   * - M3
+     - The plan gave the ``RF_SLOT`` margin as 10 - 8.0 = 2.0 ns, but the
+       crossing bound leaves clock latency out, so the ``hclk`` uncertainty
+       and the skews of both trees come off it.
+     - low
+     - The plan and the constraints' comment give about 1.4 ns.
+     - ``make crossing-sim`` (0 to 8.0 ns between the paths)
+   * - M4
+     - The ``RF_SLOT`` crossing reason left out ``hrst_n`` alone, which
+       changes ``ENABLE`` and ``RF_SLOT`` at once.
+     - low
+     - The reason names the case, which the specification leaves to software.
+     - the crossing reasons of the top's sign-off configuration
+   * - M5
+     - The four-cycle window for ``hrst_n`` alone holds only if ``RF_SLOT``
+       reaches its synchronizer within 8.0 ns of ``hrst_n`` at the pin
+       (8 + 3 x 8.4175 = 33.25 ns against 33.67 ns). No constraint bounds the
+       path from ``hrst_n`` through the registers' reset to their outputs.
+     - low
+     - None. The window stands as stated, and the premise is listed as open.
+     - not covered
+
+The review found sound the arming after ``hrst_n`` (a request that is
+rising or falling at the first sampled edge resolves either way safely, and
+the worst snapshot age measured was 21.8 ``vclk`` cycles), the holding
+registers' stability whenever ``hclk`` can capture, a runt pulse of the clock
+gate's latch when ``vrst_n`` falls, the same-edge sampling of ``ENABLE`` and
+``RF_SLOT`` (0 mixed slots in 4,000 random cases, against 1,367 for release
+1.3), the five-cycle flush hold, the rule that ``RF_SLOT`` is written five
+``hclk`` cycles before ``vrst_n`` rises, and scan with the new registers.
