@@ -41,6 +41,7 @@ statements = [statement.strip() for statement in re.sub(r"//[^\n]*", "", text).s
 instance_pattern = re.compile(rf"^({name})\s+(?:#\s*\(.*?\)\s*)?({name})\s*\((.*)\)$", re.S)
 pin_pattern = re.compile(rf"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 high_nets = {"1'b1", "1'h1"}
+low_nets = {"1'b0", "1'h0"}
 instances = []
 for statement in statements:
     if not statement or statement.split()[0] in ("module", "endmodule", "input", "output", "inout", "wire", "assign"):
@@ -57,8 +58,28 @@ for statement in statements:
     instances.append((cell, instance.lstrip("\\"), pins))
     if cell.startswith("sg13g2_tiehi") and "L_HI" in pins:
         high_nets.add(pins["L_HI"])
+    if cell.startswith("sg13g2_tielo") and "L_LO" in pins:
+        low_nets.add(pins["L_LO"])
 if not instances:
     fail(f"no cell instance parsed in {args.netlist}")
+
+# Follow the constants through buffers and inverters, which repair may put on a tie cell's net
+changed = True
+while changed:
+    changed = False
+    for cell, instance, pins in instances:
+        if cell.startswith("sg13g2_buf_") and "A" in pins and "X" in pins:
+            pairs = ((high_nets, high_nets), (low_nets, low_nets))
+            source, target = pins["A"], pins["X"]
+        elif cell.startswith("sg13g2_inv_") and "A" in pins and "Y" in pins:
+            pairs = ((high_nets, low_nets), (low_nets, high_nets))
+            source, target = pins["A"], pins["Y"]
+        else:
+            continue
+        for known, implied in pairs:
+            if source in known and target not in implied:
+                implied.add(target)
+                changed = True
 
 # A source register may change only at its clock: every asynchronous pin must be tied inactive
 asynchronous_pins = ("RESET_B", "SET_B")
