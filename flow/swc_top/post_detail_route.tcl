@@ -2,9 +2,11 @@
 
 # Delay cells from the most delay to the least; a hold cell moves only down this list
 set ::ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
-# Aim 0.02 ns under the 0.20 ns bound, because a net routed again can read that much off what
-# the round before expected.
-set ::limit 0.18
+# Aim 0.05 ns under the 0.20 ns bound. A net routed again can read 0.02 ns off what the round
+# before expected, and the trim reads the fast corner with sign-off's capacitance (0.88 of the
+# rules), where the hold padding report reads the rules' own and the same chains keep up to
+# 0.04 ns more.
+set ::limit 0.15
 
 # The stage times the ports against the reference register that was chosen after the tree, and
 # sign-off and the hold report choose it again on the routed tree, near the mean arrival. The
@@ -45,11 +47,7 @@ proc hold_slack { inst } {
 
 proc trim_round { round } {
   global ladder limit margin
-  # time the routed wires as the final report extracts them
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
-  write_spef $spef
-  read_spef $spef
+  extract_corners
   set offset [port_offset]
 
   # collect the hold cells on the extracted wires
@@ -185,8 +183,109 @@ proc trim_round { round } {
   return [expr { [llength $changed] + [llength $removed] }]
 }
 
+# Time the routed wires as sign-off extracts them: the rules' capacitance 12% up at the slow corner
+# and 12% down at the fast one. With the rules' values at both corners, a path to slice 3 that the
+# flow read with setup to spare missed by 0.36 ns in sign-off, and hold cells were trimmed to
+# 0.002 ns of sign-off's hold slack.
+proc extract_corners {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
+  write_spef $spef
+  foreach { corner scale } { slow 1.12 fast 0.88 } {
+    scale_spef $spef $::env(OBJECTS_DIR)/5_2_route_eco_$corner.spef $scale
+    read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_route_eco_$corner.spef
+  }
+}
+
+# Copy a SPEF file with each net's total and each ground and coupling capacitance scaled
+proc scale_spef { source target factor } {
+  set input [open $source]
+  set output [open $target w]
+  set section ""
+  while { [gets $input line] >= 0 } {
+    if { [regexp {^(\*D_NET\s+\S+\s+)(\S+)$} $line -> head value] } {
+      set line "$head[expr { $value * $factor }]"
+    } elseif { [regexp {^\*([A-Z_]+)} $line -> keyword] } {
+      set section $keyword
+    } elseif { $section eq "CAP" && [regexp {^(\d+\s+.*\s)(\S+)$} $line -> head value] } {
+      set line "$head[expr { $value * $factor }]"
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
+# Size the cells on paths that miss setup once the wires are extracted, and route their nets again.
+# The flow's last setup repair works on global route's estimates, and a clean build still missed by
+# 0.36 ns on slice 3's write bus in func and by 1.19 ns from scan_en to hclk scan flops in shift.
+# The flow's mode gives scan_en no setup, since it never changes in function, and hold repair pads
+# its tree with small cells, because it reaches the scan flops before their clock. So scan_en gets
+# a pass of its own first, with bounds inside the block (each less its 2.0 ns input delay) under
+# what shift leaves: 7.0 ns to the slices' pins against the top's 7.75 ns share, and 12.0 ns to the
+# top's own scan flops and gates against about 14 ns. The functional paths come second, so that
+# they have the last word. Only sizes change.
+proc setup_round {} {
+  extract_corners
+
+  # note every cell's size
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # time scan_en for its own pass only, then restore the flow's exception
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  set_max_delay -ignore_clock_latency 14.0 -from [get_ports scan_en]
+  set_max_delay -ignore_clock_latency 9.0 -from [get_ports scan_en] -to [get_pins u_slice*/scan_en]
+  puts "setup repair: scan_en"
+  repair_timing -setup -sequence size -setup_margin 0.1
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+
+  # then the functional paths
+  puts "setup repair: functional paths"
+  repair_timing -setup -sequence size -setup_margin 0.1
+
+  # collect the nets of the resized cells
+  set nets {}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName] } {
+      continue
+    }
+    incr resized
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] eq "SIGNAL" } {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  puts "setup repair: $resized cells resized on the extracted wires"
+  if { $resized == 0 } {
+    return
+  }
+
+  # route those nets again
+  global_route -start_incremental
+  detailed_placement
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+
 # Extract with the final report's rules
 define_process_corner -ext_model_index 0 X
+
+setup_round
 
 # Trim, route again and read the new wires, until a round changes nothing or after three rounds.
 # A rerouted net can read a few tens of picoseconds off what the round before expected.
