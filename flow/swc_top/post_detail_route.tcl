@@ -2,11 +2,9 @@
 
 # Delay cells from the most delay to the least; a hold cell moves only down this list
 set ::ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
-# Aim 0.05 ns under the 0.20 ns bound. A net routed again can read 0.02 ns off what the round
-# before expected, and the trim reads the fast corner with sign-off's capacitance (0.88 of the
-# rules), where the hold padding report reads the rules' own and the same chains keep up to
-# 0.04 ns more.
-set ::limit 0.15
+# Aim 0.02 ns under the 0.20 ns bound, because a net routed again can read that much off what
+# the round before expected.
+set ::limit 0.18
 
 # The stage times the ports against the reference register that was chosen after the tree, and
 # sign-off and the hold report choose it again on the routed tree, near the mean arrival. The
@@ -39,6 +37,33 @@ proc port_offset {} {
 # is gone here, and the kit's step from dlygate4sd3 down to dlygate4sd2 is about 0.18 ns at the
 # fast corner, so a 0.1 ns margin left paths of 0.25 ns with no smaller cell to take.
 set ::margin 0.06
+
+# Half perimeter in microns over a cell's driver and its loads, as if the cell were taken out. A
+# hold cell taken out beside two staging SRAMs left an inv_1 397 um from their data pins.
+proc span_without { inst } {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other getInst] == $inst || ([$iterm isInputSignal] && ![$other isOutputSignal]) } {
+        continue
+      }
+      lassign [$other getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] == 0 } {
+    return 0.0
+  }
+  return [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) \
+    / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
 
 proc hold_slack { inst } {
   set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
@@ -135,7 +160,10 @@ proc trim_round { round } {
       set input [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
       set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
       set delay [expr { [get_property $output arrival_min] - [get_property $input arrival_min] }]
-      if { $kept_slack - $delay >= $keep } {
+      if { $kept_slack - $delay >= $keep && [span_without $inst] >= 300.0 } {
+        puts [format "hold trim $round: %s kept, its driver would reach its loads over %.0f um" \
+          [$inst getName] [span_without $inst]]
+      } elseif { $kept_slack - $delay >= $keep } {
         lappend removed [$inst getName]
         puts [format "hold trim $round: %s %s taken out, hold slack %.3f ns less about %.3f ns" \
           [$inst getName] $kept $kept_slack $delay]
@@ -183,15 +211,16 @@ proc trim_round { round } {
   return [expr { [llength $changed] + [llength $removed] }]
 }
 
-# Time the routed wires as sign-off extracts them: the rules' capacitance 12% up at the slow corner
-# and 12% down at the fast one. With the rules' values at both corners, a path to slice 3 that the
-# flow read with setup to spare missed by 0.36 ns in sign-off, and hold cells were trimmed to
-# 0.002 ns of sign-off's hold slack.
+# Time the routed wires at the slow corner as sign-off extracts them, with the rules' capacitance
+# 12% up: on the rules' own values a path to slice 3 that the flow read with setup to spare missed
+# by 0.36 ns in sign-off. The fast corner keeps the rules' values, which the hold padding report
+# reads. With sign-off's 12% down there, the trim kept single dlygate4sd3 cells at 0.22 ns of slack
+# in that report, since the next smaller cell took too much.
 proc extract_corners {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
   write_spef $spef
-  foreach { corner scale } { slow 1.12 fast 0.88 } {
+  foreach { corner scale } { slow 1.12 fast 1.0 } {
     scale_spef $spef $::env(OBJECTS_DIR)/5_2_route_eco_$corner.spef $scale
     read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_route_eco_$corner.spef
   }
@@ -216,15 +245,61 @@ proc scale_spef { source target factor } {
   close $output
 }
 
-# Size the cells on paths that miss setup once the wires are extracted, and route their nets again.
-# The flow's last setup repair works on global route's estimates, and a clean build still missed by
-# 0.36 ns on slice 3's write bus in func and by 1.19 ns from scan_en to hclk scan flops in shift.
-# The flow's mode gives scan_en no setup, since it never changes in function, and hold repair pads
-# its tree with small cells, because it reaches the scan flops before their clock. So scan_en gets
-# a pass of its own first, with bounds inside the block (each less its 2.0 ns input delay) under
-# what shift leaves: 7.0 ns to the slices' pins against the top's 7.75 ns share, and 12.0 ns to the
-# top's own scan flops and gates against about 14 ns. The functional paths come second, so that
-# they have the last word. Only sizes change.
+# Give a buffer or inverter of the smallest size that drives an SRAM input over a long net the next
+# size, or two sizes over a very long one. The SRAMs' input slew limit is 0.595 ns at the slow
+# corner, and an inv_1 over a net of 394 um (half perimeter) to two staging SRAM data pins read
+# 0.62 ns in sign-off, while the flow's own repair, on its wire estimates, left it.
+proc size_sram_drivers {} {
+  set block [ord::get_db_block]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net == "NULL" } {
+        continue
+      }
+      set driver ""
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        if { [$other isOutputSignal] } {
+          set driver [$other getInst]
+        }
+      }
+      if { $driver eq "" || ![regexp {^(sg13g2_(?:inv|buf))_1$} [[$driver getMaster] getName] -> family] } {
+        continue
+      }
+      set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron]) }]
+      if { $span < 300.0 } {
+        continue
+      }
+      set size [expr { $span < 600.0 ? 2 : 4 }]
+      replace_cell [get_cells [$driver getName]] ${family}_$size
+      puts [format "design repair: %s to %s_%d, driving %s over %.0f um" [$driver getName] $family $size \
+        [$net getName] $span]
+      incr sized
+    }
+  }
+  puts "design repair: $sized drivers of SRAM inputs sized up"
+}
+
+# Repair on the extracted wires what the flow's last repairs, working on global route's estimates,
+# left for sign-off, and route the touched nets again. A clean build still missed slew at two staging
+# SRAM data pins (an inv_1 over 0.4 mm, 0.62 ns against 0.595 ns), setup by 0.36 ns on slice 3's
+# write bus in func, by 1.19 ns from scan_en to hclk scan flops in shift and by 0.32 ns from vrst_n
+# through the reset bypass in shift. The flow's mode gives scan_en no setup, since it never changes
+# in function, and hold repair pads its tree with small cells, because it reaches the scan flops
+# before their clock. So scan_en gets a pass of its own, with bounds inside the block (each less its
+# 2.0 ns input delay) under what shift leaves: 7.0 ns to the slices' pins against the top's 7.75 ns
+# share, and 12.0 ns to the top's own scan flops and gates against about 14 ns. The reset bypass
+# is sized with test_mode held at 1, as after global route. The functional paths come last.
 proc setup_round {} {
   extract_corners
 
@@ -235,6 +310,9 @@ proc setup_round {} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
+  # the SRAM inputs' slew
+  size_sram_drivers
+
   # time scan_en for its own pass only, then restore the flow's exception
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_max_delay -ignore_clock_latency 14.0 -from [get_ports scan_en]
@@ -244,19 +322,29 @@ proc setup_round {} {
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 
+  # the reset bypass in test mode
+  puts "setup repair: vrst_n through the reset bypass"
+  set_case_analysis 1 [get_ports test_mode]
+  repair_timing -setup -sequence size -setup_margin 0.3
+  set_case_analysis 0 [get_ports test_mode]
+
   # then the functional paths
   puts "setup repair: functional paths"
   repair_timing -setup -sequence size -setup_margin 0.1
 
-  # collect the nets of the resized cells
+  # last, slew and capacitance with a little in hand
+  puts "design repair: slew and capacitance"
+  repair_design -slew_margin 5 -cap_margin 5
+
+  # collect the nets of the new and the resized cells
   set nets {}
-  set resized 0
+  set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
       continue
     }
-    incr resized
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && [$net getSigType] eq "SIGNAL" } {
@@ -264,8 +352,8 @@ proc setup_round {} {
       }
     }
   }
-  puts "setup repair: $resized cells resized on the extracted wires"
-  if { $resized == 0 } {
+  puts "setup repair: $changed cells added or resized on the extracted wires"
+  if { $changed == 0 } {
     return
   }
 
