@@ -65,6 +65,22 @@ proc span_without { inst } {
     / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
+# The cell that drives a cell's input, or an empty string
+proc upstream_driver { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        return [$other getInst]
+      }
+    }
+  }
+  return ""
+}
+
 proc hold_slack { inst } {
   set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
   return [get_property $pin slack_min]
@@ -161,8 +177,18 @@ proc trim_round { round } {
       set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
       set delay [expr { [get_property $output arrival_min] - [get_property $input arrival_min] }]
       if { $kept_slack - $delay >= $keep && [span_without $inst] >= 300.0 } {
-        puts [format "hold trim $round: %s kept, its driver would reach its loads over %.0f um" \
-          [$inst getName] [span_without $inst]]
+        # take it out, and give a small driver that would then reach its loads far away a buf_4 or
+        # inv_4 size; the hold pass below pads the path again if it then misses
+        lappend removed [$inst getName]
+        set upstream [upstream_driver $inst]
+        set action "kept"
+        if { $upstream ne "" && [regexp {^(sg13g2_(?:inv|buf))_[12]$} [[$upstream getMaster] getName] -> family] } {
+          replace_cell [get_cells [$upstream getName]] ${family}_4
+          lappend changed $upstream
+          set action "sized to ${family}_4"
+        }
+        puts [format "hold trim $round: %s taken out, its driver %s %s for loads over %.0f um" \
+          [$inst getName] [expr { $upstream eq "" ? "-" : [$upstream getName] }] $action [span_without $inst]]
       } elseif { $kept_slack - $delay >= $keep } {
         lappend removed [$inst getName]
         puts [format "hold trim $round: %s %s taken out, hold slack %.3f ns less about %.3f ns" \
@@ -382,3 +408,46 @@ for { set round 1 } { $round <= 3 } { incr round } {
     break
   }
 }
+
+# Pad the paths that still miss a small hold margin on the extracted wires, such as staging SRAM
+# data inputs with no hold cell, which read -0.001 ns in sign-off on one build, and route the new
+# cells.
+proc hold_round {} {
+  extract_corners
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin 0.03 -hold_missed_only
+  set nets {}
+  set added 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] } {
+      continue
+    }
+    incr added
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] eq "SIGNAL" } {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  puts "hold repair: $added cells added on the extracted wires"
+  if { $added == 0 } {
+    return
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+
+hold_round
