@@ -91,3 +91,18 @@ swc_slice,signoff-full-12,6_final,0.385,0.000,0.047,0,0,1231100,f202467,release_
 swc_top,signoff-full-12,6_final,0.260,0.000,0.036,0,0,8326200,f202467,release_1_3.rst
 swc_slice,rebuild-1.3,6_final,0.385,0.000,0.047,0,0,1231100,f202467,release_1_3.rst
 swc_top,rebuild-1.3,6_final,0.260,0.000,0.036,0,0,8326200,f202467,release_1_3.rst
+swc_top,top-trial-8,5_1_grt,0.34,,,1,,,b54bb44,release_1_4.rst
+swc_top,rebuild-1.3-top,6_final,,,,0,0,,f202467,release_1_4.rst
+swc_top,top-trial-9,6_final,0.86,,,0,0,,451bfab,release_1_4.rst
+swc_top,top-trial-10,6_final,,,,0,0,,451bfab,release_1_4.rst
+swc_top,top-trial-11,6_final,,,,0,0,,451bfab,release_1_4.rst
+swc_top,top-trial-12,6_final,0.427,0.000,0.006,0,0,,3a27cb8,release_1_4.rst
+swc_top,top-trial-13,6_final,0.427,0.000,0.002,0,0,,e8d36dd,release_1_4.rst
+swc_slice,signoff-full-13,6_final,0.385,0.000,0.047,0,0,1231100,9ca6b97,release_1_4.rst
+swc_top,signoff-full-13,6_final,-0.358,-0.459,0.001,0,0,8326200,9ca6b97,release_1_4.rst
+swc_top,top-trial-14,6_final,-0.363,,0.001,0,0,,9ca6b97,release_1_4.rst
+swc_top,top-trial-16,6_final,0.322,0.000,0.002,0,0,,9ca6b97,release_1_4.rst
+swc_top,top-trial-18,6_final,0.322,0.000,0.001,0,0,,1ddbfd1,release_1_4.rst
+swc_top,skew-trial-c,6_final,0.322,0.000,0.011,0,0,,1ddbfd1,release_1_4.rst
+swc_top,top-trial-19,6_final,0.333,0.000,0.014,0,0,,1ddbfd1,release_1_4.rst
+swc_top,top-trial-23,6_final,0.333,0.000,0.014,0,0,,51d6aad,release_1_4.rst
