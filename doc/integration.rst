@@ -11,20 +11,14 @@ derived in the specification (Screech-SWC specification), section Floorplan,
 and the ports and registers are specified in the interface document
 (Screech-SWC ports and registers).
 
-These notes describe release 1.3, commit ``f202467``: release 1.2 with
-the same RTL, closed more cleanly at the top and timed in test (the
-specification, section Release 1.3 (closure quality)). A clean clone of
-``f9a7ab9``, whose build inputs are those of the release, ran ``make signoff``
-(run signoff-full-11), and a clean clone of ``f202467`` ran it again (run
-signoff-full-12): SIGNOFF PASS at ``swc_slice`` and at ``swc_top`` in both,
-every own check passing, the same figures (release 1.3 record, section
-Verdicts). ``make release`` passed the release bars of both levels (run
-release-6). The hand-off views
-were written and read back on that build (run handoff-14). The figures in these
-notes come from signoff-full-11 unless another run is named; the first clean
-run of the release, signoff-full-10, gave the same figures on the same wiring
-and timed out in the top's DRC before the top's fillers changed. The figures of
-releases 1.0 to 1.2 are in their records.
+These notes describe release 1.4, commit ``0332197``: release 1.3 with four
+faults of the top's crossing and register units mended and the top laid out
+again (the specification, section Release 1.4 (mends at the top)). A clean
+clone of the release commit ran ``make signoff`` (run signoff-full-15): SIGNOFF PASS at ``swc_slice`` and at ``swc_top``, every own check passing
+(release 1.4 record). The slice is release 1.3's, and the table below keeps
+release 1.3's figures, from signoff-full-11, where release 1.4 did not change
+them; the top's figures of release 1.4 are in the release 1.4 record and in the
+sections below. The figures of releases 1.0 to 1.2 are in their records.
 
 .. list-table:: Sign-off figures, signoff-full-11
    :header-rows: 1
@@ -51,7 +45,20 @@ releases 1.0 to 1.2 are in their records.
      - 0, the kit's extra rules included; LVS pass
      -
 
-Nothing changes for you at the ports or registers: the ports, pins, pin order,
+Release 1.4 changes what you see at the registers in four cases, each listed
+in the interface document, section Changes in release 1.4: ``STATUS`` SLOT and
+STAGED and the counters read 0 after ``hrst_n`` alone and while ``STATUS.VRESET``
+reads 1 until the next snapshot, a ``vrst_n`` during a snapshot never gives a
+mix of old bits and 0, a beat 0 offered while ``CTRL`` = 0x0 and an ``RF_SLOT``
+write cross goes into the old or the new ``RF_SLOT``, and the ``hrst_n`` window
+of section Cases left to software is four ``vclk`` cycles. The ports, pins, pin
+order, outlines, abstract shapes and clocks are those of release 1.3. Every view
+of the top is new, because the top was laid out again; each slice's clock pin
+is now driven through one more buffer, so the slices' registers are clocked
+later than in release 1.3 (3.53 to 3.76 ns at the slow corner, the top's
+registers at 3.43 to 3.61 ns).
+
+In release 1.3, nothing changed at the ports or registers: the ports, pins, pin order,
 outlines, abstract shapes, clocks, registers and function are those of release
 1.2, and ``ID`` still reads 0x5357_4302. What changes is the top's clock tree,
 its hold and repair cells, the timing of the test mode and therefore every
@@ -383,20 +390,20 @@ to the latency in those views.
      - 0.148 ns, 1.544 ns
      - ``make clock-tree-slice`` on the build of top-trial-7
    * - Top ``vclk`` tree at the top's flops, skew and mean insertion delay
-     - 0.285 ns, 3.217 ns (1.2: 0.976 ns, 3.185 ns)
-     - ``make clock-tree-top`` on the build of top-trial-7
+     - 0.178 ns, 3.490 ns (1.3: 0.285 ns, 3.217 ns)
+     - ``make clock-tree-top`` in signoff-full-15
    * - ``vclk`` insertion delay at every register of both levels
-     - 2.998 to 3.325 ns, mean 3.126 ns
-     - ``make flat-timing`` on the build of top-trial-7
+     - 3.432 to 3.755 ns, mean 3.638 ns
+     - ``make flat-timing`` in signoff-full-15
    * - Mean insertion delay, top's registers and slices' registers
-     - 3.217 ns and 3.112 ns
+     - 3.490 ns and 3.662 ns
      - same
    * - ``vclk`` skew over every register of both levels
-     - 0.327 ns, 0.154 ns at fast (1.2: 0.998 ns)
+     - 0.323 ns, 0.169 ns at fast (1.3: 0.327 ns)
      - same
-   * - ``hclk`` tree at the top's flops
-     - 28 buffers, 10 ps of skew, mean 0.569 ns
-     - ``make clock-tree-top`` on the build of top-trial-7
+   * - ``hclk`` tree at the top's flops, skew and mean
+     - 30 ps, 0.590 ns
+     - same
 
 Release 1.2 clocked eleven top flops that sample the slices' buffer flags up
 to 0.78 ns late, through a branch that the tree builder, with no skew bound,
@@ -404,8 +411,12 @@ built late on purpose. Release 1.3's bound removes that branch, and ``make
 clock-tree-top`` and ``make flat-timing`` fail above 0.30 ns at the top's flops
 and 0.40 ns over both levels.
 
-The flat figures leave out the SRAMs, whose clock pins are reached earlier,
-2.86 to 3.07 ns at the slow corner (``make flat-timing``).
+Release 1.4 puts one buffer before each slice's clock pin, because the tree
+builder balances the pin against the slice's latest register, which left the
+slices' registers 0.14 ns before the top's on average.
+
+The flat figures leave out the SRAMs, whose clock pins are reached at 3.39 to
+3.51 ns at the slow corner (``make flat-timing``).
 
 
 Port budgets
@@ -460,12 +471,13 @@ in the specification, section Timing budgets.
 Since release 1.1 ``ahb_hreadyout`` returns to every slave as ``HREADY``
 through your fabric's multiplexor in the same cycle, so the block drives both
 response outputs straight from flops placed beside their pins on the west edge,
-and leaves you 8.0 ns of the 10 ns period. The hand-off check of release 1.3
-measured, from the ``hclk`` pin with the hand-off SPEF, ``ahb_hreadyout`` at
-1.154 ns (slack +1.135 ns) and ``ahb_hresp`` at 1.110 ns (+1.179 ns) at the
-slow corner, 0.722 and 0.698 ns at typical, and 0.475 and 0.458 ns at fast. The
-shortest is 0.412 ns (``ahb_hresp``, fast). The release 1.3 record gives the
-full table.
+and leaves you 8.0 ns of the 10 ns period. The top's sign-off run of release
+1.4 gives the worst output setup slack at slow to ``ahb_hreadyout`` (+1.117 ns,
+against +1.135 ns in release 1.3). The hand-off check of release 1.3 measured,
+from the ``hclk`` pin with the hand-off SPEF, ``ahb_hreadyout`` at 1.154 ns
+(slack +1.135 ns) and ``ahb_hresp`` at 1.110 ns (+1.179 ns) at the slow corner,
+0.722 and 0.698 ns at typical, and 0.475 and 0.458 ns at fast. The shortest is
+0.412 ns (``ahb_hresp``, fast). The release 1.3 record gives the full table.
 
 The budgets count from the mean arrival of the clock at the registers of the
 level that is timed, not from the clock pin. In the constraints this is a
@@ -684,10 +696,10 @@ tester's 20 ns and 7.75 ns for the top's wire. Your test program must pulse one
 clock at each capture (Screech-SWC ports and registers, section Test mode),
 because the paths between the clocks are crossings that are not timed for
 hold. ``make lockup-timing`` reads the chains' steps between the clocks with
-both clocks in phase; the worst is +0.129 ns of hold, into the top's lockup
-latch, at the fast corner. The top's wire uses 7.490 ns of its 7.75 ns at the
-slow corner, to ``u_slice0`` (``make scan-en-share``, run scan-en-1), so
-0.260 ns of that share is spare. The ``shift`` SDC of the hand-off carries
+both clocks in phase; the worst is +0.134 ns of hold, into the top's lockup
+latch, at the fast corner. The top's wire uses 3.780 ns of its 7.75 ns at the
+slow corner, to ``u_slice0`` (``make scan-en-share`` in signoff-full-15), since the
+repair after routing sizes the ``scan_en`` tree against that share. The ``shift`` SDC of the hand-off carries
 these delays.
 
 .. list-table:: Chains

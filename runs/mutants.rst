@@ -754,3 +754,29 @@ No full sign-off, gate-level simulation or release run was made for these bench 
 top's own release draw was not run again. The six top survivors in write-buffer entries are named
 by reasoning and a probe, not by a proof. ``runs/runs.csv`` holds timing and layout figures only,
 so no row was added for these runs.
+
+
+Release 1.4
+-----------
+
+Release 1.4 changes the top's crossing and register units (``swc_cdc``, ``swc_ahb_regs``) and
+the top bench, whose reset run now ends with the snapshot checks. The default draw of the top was
+run on ``68a2dc6``, whose RTL and bench are the release's (``signoff run signoff/swc_top.toml -j 4
+--only lock,design,bench,coverage,mutants``, run ci-top-2): 28 of 30 caught over all modules and 19
+of 20 in control, as in release 1.3, with 3 and 2 others proved equivalent. Eleven of the drawn
+mutants lie in the two changed units, and the bench catches each of them. The three survivors are
+in the slices' write buffers (``age`` and ``over_threshold``), whose RTL is unchanged. The
+slice's draws are those of release 1.3, since its RTL and bench did not change.
+
+The top's ``--seed 2`` draw (run mutants-s2-top-14, on ``f78af96``) catches 23 of 30 over all
+modules, below the bar of 26 as in release 1.3 (22), and 17 of 20 in control, above the bar of 14.
+Nine of its ten survivors lie in the slices' input register and write buffers, whose RTL is
+release 1.3's. The tenth is new: ``u_cdc.snapshot_idle`` stuck at 1 in ``load_holding``, which
+lets the holding registers load whenever the loaded flag is clear, also during and just after
+``vrst_n`` and while the acknowledgement is still seen. No request is up in those cycles, so a
+load then can only meet an ``hclk`` capture that is still pending when ``vrst_n`` falls, which is
+the case of the mended fault: the capture then takes the cleared values, which the specification
+allows, or, with real delays, a mix. Two-state simulation cannot show the mix, and the sign-off
+command's mutant run has no timing, so no bench can catch this mutant. It stands as a survivor with
+this argument; it is not a proof.
+

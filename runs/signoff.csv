@@ -21,19 +21,19 @@ swc_top,bench_read_cycles_per_mb,469
 swc_top,bench_read_latency_cycles,8
 swc_top,bench_workload_end_ns,85614
 swc_top,bench_workload_start_ns,36633
-swc_top,cell_area_um2,175472
+swc_top,cell_area_um2,178952
 swc_top,core_area_um2,8.10015e+06
 swc_top,die_area_um2,8.3262e+06
-swc_top,excepted_endpoints,7178
+swc_top,excepted_endpoints,7048
 swc_top,exceptions,9
-swc_top,hold_slack_ns,0.036426
+swc_top,hold_slack_ns,0.015344
 swc_top,max_delays_ns,46
 swc_top,period_ns,8.4175
-swc_top,power_mw,102.281
-swc_top,setup_slack_ns,0.260043
-swc_top,synth_cells,4676
-swc_top,timed_endpoints,14445
-swc_top,wire_length_um,2.37799e+06
+swc_top,power_mw,102.644
+swc_top,setup_slack_ns,0.332459
+swc_top,synth_cells,4923
+swc_top,timed_endpoints,14343
+swc_top,wire_length_um,2.43946e+06
 swc_top_eco1,bench_cycles,11301
 swc_top_eco1,bench_read_cycles_per_mb,469
 swc_top_eco1,bench_read_latency_cycles,8

@@ -5,13 +5,14 @@
 # Release 1.2 is 5e379c8, a respin from RTL. Its figures were recorded from its sign-off in the
 # later commit 81d8ec4, which changes nothing else that a build reads, so the rebuild takes
 # runs/signoff.csv from there; with the release commit's own file the record check compares the
-# rebuilt figures with release 1.1's. Release 1.3 is f202467, whose own runs/signoff.csv holds its
-# figures.
+# rebuilt figures with release 1.1's. Release 1.3 is f202467 and release 1.4 is 0332197, each of
+# whose own runs/signoff.csv holds its figures.
 RELEASE_COMMIT_1.0 := 8eff78a
 RELEASE_COMMIT_1.1 := 30170b2
 RELEASE_COMMIT_1.2 := 5e379c8
 RELEASE_RECORD_1.2 := 81d8ec4
 RELEASE_COMMIT_1.3 := f202467
+RELEASE_COMMIT_1.4 := 0332197
 RELEASE ?=
 RELEASE_TARGETS ?= signoff handoff handoff-check
 release_tree = $(BUILD)/release-$(RELEASE)
@@ -24,7 +25,7 @@ release_tree = $(BUILD)/release-$(RELEASE)
 # was clean; with a record commit the tree shows runs/signoff.csv as changed.
 rebuild-release:
 	@if [ -z "$(RELEASE_COMMIT_$(RELEASE))" ]; then \
-		echo "rebuild-release: give RELEASE=1.0, 1.1, 1.2 or 1.3"; exit 1; fi
+		echo "rebuild-release: give RELEASE=1.0, 1.1, 1.2, 1.3 or 1.4"; exit 1; fi
 	@echo "rebuild-release: release $(RELEASE) from commit $(RELEASE_COMMIT_$(RELEASE)) in $(release_tree)"
 	rm -rf $(release_tree)/source
 	mkdir -p $(release_tree)/source $(release_tree)/build
