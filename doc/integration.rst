@@ -471,13 +471,12 @@ in the specification, section Timing budgets.
 Since release 1.1 ``ahb_hreadyout`` returns to every slave as ``HREADY``
 through your fabric's multiplexor in the same cycle, so the block drives both
 response outputs straight from flops placed beside their pins on the west edge,
-and leaves you 8.0 ns of the 10 ns period. The top's sign-off run of release
-1.4 gives the worst output setup slack at slow to ``ahb_hreadyout`` (+1.117 ns,
-against +1.135 ns in release 1.3). The hand-off check of release 1.3 measured,
-from the ``hclk`` pin with the hand-off SPEF, ``ahb_hreadyout`` at 1.154 ns
-(slack +1.135 ns) and ``ahb_hresp`` at 1.110 ns (+1.179 ns) at the slow corner,
-0.722 and 0.698 ns at typical, and 0.475 and 0.458 ns at fast. The shortest is
-0.412 ns (``ahb_hresp``, fast). The release 1.3 record gives the full table.
+and leaves you 8.0 ns of the 10 ns period. The hand-off check of release 1.4
+(run handoff-15) measured, from the ``hclk`` pin with the hand-off SPEF,
+``ahb_hreadyout`` at 1.183 ns (slack +1.114 ns) and ``ahb_hresp`` at 1.152 ns
+(+1.145 ns) at the slow corner, 0.732 and 0.711 ns at typical, and 0.477 and
+0.463 ns at fast, against 1.154 and 1.110 ns at slow in release 1.3. The
+shortest is 0.418 ns (``ahb_hresp``, fast).
 
 The budgets count from the mean arrival of the clock at the registers of the
 level that is timed, not from the clock pin. In the constraints this is a

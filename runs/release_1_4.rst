@@ -153,6 +153,15 @@ Their rows are in ``runs/runs.csv``.
        +0.015 ns; every own check of the top passing.
      - Released: signoff-full-15.
 
+Hand-off
+--------
+
+``make handoff handoff-check`` on signoff-full-15's build (run handoff-15): 23 of 23 files read
+back in 12 timing sessions, the manifest names release 1.4 and ``0332197`` with one changed path
+(``runs/signoff.csv``, rewritten by the ``--record`` run). At slow in ``func``:
+``ahb_hreadyout`` 1.183 ns from the ``hclk`` pin (setup slack +1.114 ns, hold +0.472 ns) and
+``ahb_hresp`` 1.152 ns (+1.145 ns, +0.449 ns); the shortest at fast 0.418 ns (``ahb_hresp``).
+
 Figures
 -------
 
@@ -209,4 +218,5 @@ What was not run, and what stays open
 * ``make throughput-wb8`` has not been seen to fail on a bad input as a whole; its verdict is the
   bench's own check of 448 response cycles.
 * The slice's hold cells are not trimmed after routing, as in release 1.3.
+* ``make release`` (the release bars) and ``make antenna-strict`` were not run on release 1.4.
 * Not run: static drop with real bumps, glitch power, and the kit's density rules.

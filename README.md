@@ -70,7 +70,8 @@ What release 1.4 changes from 1.3:
 | `vclk` skew over both levels, slow | at most 0.40 ns | 0.323 ns (1.3: 0.327) | `make flat-timing` in signoff-full-15 |
 | Hold slack of a padded path, fast, flow's mode, extracted | at most 0.20 ns | 0.183 ns at most, over 164 chains (1.3: 0.196 ns) | `make hold-padding-top` in signoff-full-15 |
 | Hold cells at the top | fewer than release 1.2's | 184, of which 96 inserted (1.2: 1,173 inserted and 39 resized; 1.3: 159) | same |
-| `ahb_hreadyout`, `ahb_hresp` | 8.0 ns outside, 1.7 ns inside | output setup slack +1.117 ns at slow to `ahb_hreadyout` (1.3: +1.135 ns) | `slack` of `swc_top`, signoff-full-15 |
+| `ahb_hreadyout`, `ahb_hresp` | 8.0 ns outside, 1.7 ns inside | 1.183 and 1.152 ns from the `hclk` pin at slow; slack +1.114 and +1.145 ns (1.3: 1.154 and 1.110 ns) | `make handoff-check` in handoff-15 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | 22 views and a manifest, 23 of 23 read back, each level timed at every corner in both modes | `make handoff handoff-check` in handoff-15 |
 | Static IR drop per rail | 2% slice, 1% top, 3% together | VDD 0.080% slice, 0.265% top, 0.345% together; VSS 0.075%, 0.196%, 0.271% (ideal supplies at the pins) | signoff-full-15, `make check-ir` |
 | DRC and LVS | no marker, every pin on its net | slice 0 markers and LVS pass; top 0 markers with the kit's extra rules, LVS pass | signoff-full-15 |
 | Slice cells (estimate) | about 13,000 | 12,292 synthesized at `WB_ENTRIES` 12; the planned size is corrected to this figure | `size`, signoff-full-15 |
@@ -94,7 +95,8 @@ of both levels with their power goals (SIGNOFF PASS in signoff-full-15); the pro
 in signoff-full-15 (scan shift, flat timing with its skew limit, the lockup latch report, the clock
 tree report with its skew limit, the hold padding report, the static drop split, the floorplan
 checks, the Metal4 area check, the `scan_en` share check, the four-state reset simulation, the
-workload at `WB_ENTRIES` = 8, the crossing source report and the crossing delay sweep).
+workload at `WB_ENTRIES` = 8, the crossing source report and the crossing delay sweep); the
+hand-off views of release 1.4 (handoff-15).
 `tb/pending` is empty.
 
 Open, and known limits:
@@ -115,8 +117,10 @@ Open, and known limits:
   as black boxes.
 - The static drop is computed with ideal supplies at every top-layer pin, so it understates the
   drop that a real bump map gives. Glitch power and the kit's density rules were not run.
-- The release bars (`make release`), the hand-off views (`make handoff handoff-check`) and the
-  strict antenna check were not run on release 1.4.
+- The release bars (`make release`) and the strict antenna check were not run on release 1.4.
+  The hand-off views were written and read back on signoff-full-15's build (run handoff-15, 23 of
+  23 files), whose manifest names `0332197` with one changed path, `runs/signoff.csv`, which the
+  `--record` run rewrote.
 
 ## Tools you need
 
