@@ -106,3 +106,6 @@ swc_top,top-trial-18,6_final,0.322,0.000,0.001,0,0,,1ddbfd1,release_1_4.rst
 swc_top,skew-trial-c,6_final,0.322,0.000,0.011,0,0,,1ddbfd1,release_1_4.rst
 swc_top,top-trial-19,6_final,0.333,0.000,0.014,0,0,,1ddbfd1,release_1_4.rst
 swc_top,top-trial-23,6_final,0.333,0.000,0.014,0,0,,51d6aad,release_1_4.rst
+swc_top,top-trial-25,6_final,0.332,0.000,0.015,0,0,,0332197,release_1_4.rst
+swc_slice,signoff-full-15,6_final,0.385,0.000,0.047,0,0,1231100,0332197,release_1_4.rst
+swc_top,signoff-full-15,6_final,0.332,0.000,0.015,0,0,8326200,0332197,release_1_4.rst
