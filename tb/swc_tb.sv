@@ -3844,7 +3844,7 @@ module swc_tb;
     wait_vclk(12);
   endtask
 
-  // Run 15: STATUS and the counters at power-up, and after hrst_n or vrst_n under a full-rate refill
+  // Snapshot checks: STATUS and the counters at power-up, and after hrst_n or vrst_n under a full-rate refill
   task automatic test_snapshot();
     snapshot_at_power_up();
     snapshot_under_traffic();
