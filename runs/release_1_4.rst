@@ -18,7 +18,7 @@ Every own check passed, each with exit status 0. ``swc_slice``: power 18.77 mW, 
 ``swc_top``: power 102.64 mW with the four slices (1.3: 102.28 mW), setup +0.332 ns, hold
 +0.015 ns, in ``shift`` setup +6.106 ns and recovery of the reset bypass +0.515 ns; 4,923
 synthesized cells. The top's DRC ran the kit's extra rules. CI passed at ``51d6aad`` (852 s) and
-at ``f78af96`` (971 s). An earlier clean run, signoff-full-13 at ``9ca6b97``, is in the trial
+at ``f78af96`` (971 s) and at ``f07cbc6`` (967 s). An earlier clean run, signoff-full-13 at ``9ca6b97``, is in the trial
 table below.
 
 The faults

@@ -26,7 +26,7 @@ A clean clone of `0332197`, with an empty build folder, ran `make signoff
 SIGNOFF_ARGS=--record` in 65 minutes (run signoff-full-15): **SIGNOFF PASS at `swc_slice` (29
 passed) and at `swc_top` (30 passed)**, both power goals met, and every own check passing. The commits after `0332197`
 change documents, run records and `make rebuild-release` only. CI (`.ci/run` with an empty HOME on
-a clean clone) passed at `51d6aad` in 14 minutes and at `f78af96` in 16. The record is
+a clean clone) passed at `51d6aad` in 14 minutes, at `f78af96` in 16 and at `f07cbc6`, after the release records, in 16 (967 s). The record is
 `runs/release_1_4.rst`, and the figures below come from signoff-full-15 unless another run is
 named.
 
